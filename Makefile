@@ -1,0 +1,42 @@
+# prach_combiner build
+
+SHELL := /bin/bash
+BUILD ?= build/prach_combiner
+CONFIG := signoff/prach_combiner.toml
+NUM_CORES ?= 4
+PYTHON ?= python3
+
+export NUM_CORES
+
+.PHONY: all ci model bench check-generated early check-floorplan signoff clean
+
+all: place
+
+include flow/flow.mk
+
+# model tests
+model:
+	$(PYTHON) -m pytest -q tests/model
+
+# generated sources are current
+check-generated:
+	$(PYTHON) scripts/gen_sine_table.py
+	$(PYTHON) scripts/gen_cases.py
+	git diff --exit-code -- rtl/sine_table.sv tests/cases
+
+# bench, design and lock in sign-off
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# constraints and taps on the placed database
+early: $(BUILD)/4_place.odb
+	signoff run $(CONFIG) --early $(BUILD)/4_place.odb
+
+# floorplan and scan targets on the placed database
+check-floorplan: $(BUILD)/4_place.odb
+	openroad -exit -no_init scripts/check_floorplan.tcl
+
+ci: check-generated model bench place early check-floorplan
+
+clean:
+	rm -rf $(BUILD) build/signoff
