@@ -1,0 +1,621 @@
+============================
+prach_combiner specification
+============================
+
+The ``prach_combiner`` block combines the PRACH sections of up to 32 radio
+units (RUs) for one shared cell. Two source-synchronous lanes bring the
+sections from the ingress packet engine. Every sample is expanded from 9-bit
+block floating point (BFP) to 16-bit I/Q, rotated by its RU's delay phase
+ramp, scaled by the RU's gain and added into one of two occasion slots held
+in eight SRAM banks. When every expected contribution of an occasion is in,
+or its deadline has passed, the slot is drained onto a 64-bit AXI4-Stream
+master and cleared behind the drain. In grouped mode the two slots hold two
+RU groups of one occasion, so that the DU can combine the groups
+non-coherently. A 528-bit downlink bus passes through the block from west to
+east on its own clock.
+
+The block is implemented flat in ASAP7 as one level, ``prach_combiner``, which
+is also the top module. The ports, configuration fields, packet formats and
+the outcome of every collision are given in *prach_combiner interface*.
+
+.. table:: Units
+
+   ====================  ==========  ===========  ===============================================================================
+   Unit                  Count       Clock        Function
+   ====================  ==========  ===========  ===============================================================================
+   ``lane_rx``           2           lane         capture flops for both edges next to the pins, pair assembly, FIFO write side
+   ``lane_fifo``         2           lane, core   8 entries of 38 bits, Gray pointers, accept handshake, credit and ready
+   ``section_parser``    2           core         header decode, exponent unpacking, configuration writes, one sample a cycle
+   ``ru_table``          1           core         32 entries of delay step, gain and group
+   ``occasion_table``    1           core         8 entries of expected count, deadline, shift, grouped flag and armed bit
+   ``rotate_pipe``       ``PIPES``   core         BFP expansion, phase accumulator, rotation, gain
+   ``bank_align``        1 per pipe  core         8-entry queue that holds a sample until its bank's slot comes round
+   ``accumulator``       1           core         bank schedule, crossbar, 8 bank units, 8 ``bank_sram``, drain and clear streams
+   ``occasion_tracker``  1           core         slot records, admission, deadlines, drain and clear sequencing
+   ``output_stage``      1           core         shift and saturate, beat packing, 8-beat FIFO, AXI4-Stream
+   ``passthrough``       1           ``fab_clk``  two register stages of 528 bits
+   ====================  ==========  ===========  ===============================================================================
+
+Parser A feeds pipe 0 and parser B feeds pipe 1. The SRAMs, clock gates and
+synchronizers sit behind the wrappers ``bank_sram`` (the kit's
+``fakeram_256x64``), ``clock_gate`` (the kit's ``ICGx1_ASAP7_75t_R``, with SE
+on ``scan_en``), ``synchronizer`` (two flops) and ``reset_synchronizer``.
+
+Clocks, modes and resets
+========================
+
+=========================  ========  ===========================  ===============  ================================  =====================================
+Clock                      Pin edge  Period                       Setup / hold     Reset (active low)                Minimum reset length, clock running
+=========================  ========  ===========================  ===============  ================================  =====================================
+``core_clk``               north     0.9042 ns (1105.92 MHz)      27.2 ps / 8 ps   ``core_rst_n``                    4 ``core_clk`` cycles
+``rxa_clk``, ``rxb_clk``   south     2.0 ns, data on both edges   30 ps / 8 ps     ``rxa_rst_n``, ``rxb_rst_n``      4 cycles of its own lane clock
+``fab_clk``                west      1.0 ns                       30 ps / 8 ps     ``fab_rst_n``                     4 ``fab_clk`` cycles
+=========================  ========  ===========================  ===============  ================================  =====================================
+
+The four clocks are asynchronous to each other. ``core_clk`` is nine times the
+122.88 MHz NR base rate.
+
+There are two modes. In ``func``, ``scan_en`` is 0 and the clocks run as in
+the table. In ``shift``, ``scan_en`` is 1 and all four clocks run at 10 ns
+(100 MHz) from their own pins, with 300 ps setup and 8 ps hold uncertainty.
+``scan_en`` also drives the test enable of every clock gate, which keeps
+every gated clock running during shift.
+
+A reset is asserted asynchronously at its ``reset_synchronizer`` and released
+through its two flops. These are the only flops with an asynchronous reset and
+the only flops left out of scan. Every other flop is reset synchronously from
+the synchronized reset, because no ASAP7 scan flop has an asynchronous reset.
+The clock must therefore run while a reset is asserted. Four cycles clear
+every pipeline behind a reset and keep the lane's ``live`` flag low for at
+least 8 lane cycles (16 ns), which the core's two-flop synchronizer sees in
+any phase. Registers that hold only data (pipeline data, SRAM data,
+pass-through data bits) are not reset. Every valid, control, state and count
+register is. What each reset does on its own is given under
+`Resets of one domain`_.
+
+Lane sections
+=============
+
+Each edge of a lane clock carries one 19-bit word ``{frame, data[17:0]}``. A
+rising-edge word and the following falling-edge word form a pair, and every
+pair that is not idle becomes one FIFO entry and one credit. The coding of the
+frame bits is given in *prach_combiner interface*, section Lane word format.
+A section starts with a start pair, whose first word is the header. Sections
+may follow each other with no idle pair between them.
+
+A PRACH data section has 858 words (429 pairs): the header, then 18 groups.
+Group g (0 to 17) is one exponent word followed by the samples 48g to min(48g +
+47, 838). Group 17 therefore holds 23 samples. The exponent word of group g is
+word 1 + 49g, and sample k is word 2 + k + floor(k / 48). Sample 838 is the
+second word of the last pair. Sample k belongs to PRB floor(k / 12). Group 17
+covers PRBs 68 and 69 only, and its bits [15:8] are ignored.
+
+=================  =========  ============================================================================
+Word               Bits       Field
+=================  =========  ============================================================================
+header             [17:16]    type: 0 PRACH data, 1 RU configuration, 2 occasion configuration, 3 reserved
+..                 [15:11]    RU, 0 to 31
+..                 [10:8]     occasion, 0 to 7
+..                 [7:4]      repetition, 0 to 15 (carried for the engine, not used by the block)
+..                 [3:0]      ignored, sent as zero
+exponent, group g  [4i+3:4i]  exponent of PRB 4g + i, for i = 0 to 3 (0 to 15)
+..                 [17:16]    ignored
+sample             [17:9]     I mantissa, 9-bit two's complement
+..                 [8:0]      Q mantissa, 9-bit two's complement
+=================  =========  ============================================================================
+
+A configuration section has 4 words (2 pairs): the header and three field
+words. An RU configuration (type 1) writes the RU table entry named by the
+header's RU field. An occasion configuration (type 2) writes the occasion
+table entry named by the header's occasion field. Their fields and reset
+values are listed in *prach_combiner interface*, section Configuration
+fields. A reserved section (type 3) is dropped up to the next start pair and
+counts as a framing error.
+
+Framing
+-------
+
+The parser finds every section boundary from the frame bits stored with each
+entry.
+
+- In the header state, a pair that is not a start pair is dropped.
+- Inside a section, a start pair ends the section in progress and begins a new
+  one. A cut-short data section ends as aborted, and a cut-short configuration
+  section is discarded unwritten.
+- Inside a section, a framing-error pair (0, 1) aborts the section, and the
+  following pairs are dropped up to the next start pair.
+- A data section completes normally when sample 838 has been issued.
+
+Framing errors have no counter port. An aborted data section shows as the
+partial flag of its occasion's packet.
+
+Credits and ready
+-----------------
+
+A lane accepts pairs only while ``rxa_ready`` (``rxb_ready`` for lane B) is
+high. At each rise of ``rxa_ready`` the engine holds 8 credits, one per FIFO
+entry. It sends a non-idle pair only while it holds a credit, and each
+one-cycle pulse on ``rxa_credit`` returns one. Every written entry returns
+exactly one credit when the parser reads it, framing-error pairs included.
+When ``rxa_ready`` falls the engine's credits are void. It must stop sending
+non-idle pairs within 8 ns, and the block drops every pair that arrives until
+the next rise.
+
+The handshake behind ``rxa_ready`` makes sure that the write side is already
+accepting when the engine sees the rise:
+
+1. The core raises its request register ``accept_req``.
+2. The lane side synchronizes it and registers it as ``live``. While ``live``
+   is 0 the write pointer is held at 0 and every pair is dropped.
+3. ``live`` is synchronized back into the core as ``accept_ack``.
+4. ``rxa_ready`` rises when ``accept_req`` and ``accept_ack`` are both 1, the
+   slots are not being cleared after a core reset, and the core is out of
+   reset.
+
+When the core sees ``accept_ack`` at 0 while ``accept_req`` is 1 (the lane side
+was reset), and after a core reset, ``rxa_ready`` falls in the cycle in which
+this is seen. ``accept_req`` falls too, the read pointer is set to 0 and the
+parser aborts its section and returns to the header state. The core raises
+``accept_req`` again only when ``accept_ack`` is 0, the synchronized write
+pointer is 0, at least 32 core cycles (28.9 ns) have passed since
+``rxa_ready`` fell, and the slot clear after a core reset is done. The 32
+cycles cover the pairs that an engine with an 8 ns reaction time still has
+in flight.
+
+Data path
+=========
+
+Each parser issues at most one sample a cycle to its pipe, with the sample's
+slot, subcarrier k, mantissas, exponent, the RU's step and gain and a first
+flag (k = 0) that loads the phase accumulator. An abort travels down the pipe
+as a marker that writes nothing. ``rotate_pipe`` is pipelined for 904.2 ps at
+SS (0.63 V, 100 C): BFP expansion and phase, table lookup, the products over
+at least two stages, rounding and saturation, the gain product over two
+stages, and a final rounding. ``bank_align`` then holds each sample until its
+bank's slot comes round for its pipe.
+
+Arithmetic
+----------
+
+Every step below is bit-exact, separately for I and Q unless stated.
+sat_n(x) clamps x to the n-bit two's complement range, >> is a logical shift of
+a non-negative value, and >>> is an arithmetic shift (floor).
+
+.. code-block:: text
+
+   BFP expansion   x = sat_16(sext(m) <<< e)        m: 9-bit mantissa, e: PRB exponent 0..15
+   phase           p(k) = (step * k) mod 65536      16-bit accumulator, 0 at sample 0, + step per sample
+   table index     idx = ((p + 32) >> 6) mod 1024   rounded to 10 bits
+   rotation        yI = sat_16((xI*cos + xQ*sin + 2^14) >>> 15)
+                   yQ = sat_16((xQ*cos - xI*sin + 2^14) >>> 15)
+   gain            z = (y * g + 128) >>> 8          g: unsigned 16 bits, 0x0100 = unity
+   accumulate      sum' = sat_32(sum + sext(z))     a cleared word is 0
+   output          o = sat_16(sum >>> shift)        shift 0..15 from the occasion
+
+The rotation is by e^(-j theta), with theta = 2 pi idx / 1024. The products are
+exact 32-bit signed values and their sum is exact in 33 bits. The gain result
+fits in 24 bits signed for every input and needs no saturation.
+
+The sine and cosine come from a quarter-wave table of 257 entries,
+Qt[j] = round(32767 sin(2 pi j / 1024)) for j = 0 to 256, rounded half away
+from zero (no entry lands on a half), and Qt[256] = 32767. With the quadrant
+q = idx[9:8] and r = idx[7:0]:
+
+=====  ==============  ==============
+q      sin             cos
+=====  ==============  ==============
+0      Qt[r]           Qt[256 - r]
+1      Qt[256 - r]     -Qt[r]
+2      -Qt[r]          -Qt[256 - r]
+3      -Qt[256 - r]    Qt[r]
+=====  ==============  ==============
+
+The table is written into ``rtl/sine_table.sv`` by
+``scripts/gen_sine_table.py``.
+
+Worked example
+--------------
+
+Two RUs contribute to subcarrier 3 (PRB 0) of one ungrouped occasion with an
+output shift of 2. RU 5 has step 0x0400 and gain 0x0180 (1.5). It sends the
+sample word 0x0C9DB (I = 100, Q = -37) with exponent 4. RU 9 has step 0xC000
+and gain 0x0100. It sends 0x27019 (I = -200, Q = 25) with exponent 8, where
+the I value saturates.
+
+=====================================  ========================  ========================
+Step                                   RU 5                      RU 9
+=====================================  ========================  ========================
+x = (xI, xQ)                           (1600, -592)              (-32768, 6400)
+p, idx, q, r                           3072, 48, 0, 48           16384, 256, 1, 0
+sin, cos                               9512, 31356               32767, 0
+xI cos + xQ sin, xQ cos - xI sin       44538496, -33781952       209708800, 1073709056
+y = (yI, yQ)                           (1359, -1031)             (6400, 32767)
+z = (zI, zQ)                           (2039, -1546)             (6400, 32767)
+=====================================  ========================  ========================
+
+The sum of subcarrier 3 is (8439, 31221). With a shift of 2 the output is
+I = 2109 and Q = 7805. It is sent as 0x1E7D083D in ``m_axis_tdata[63:32]`` of
+the packet's second beat. The reference model in ``model/`` gives the same z
+values for both contributions.
+
+Banks and schedule
+------------------
+
+Bank b (0 to 7) holds the subcarriers k with k mod 8 = b, at word address
+slot x 128 + floor(k / 8). Each bank holds both slots. A word is one
+subcarrier's sum, 32-bit I in bits [31:0] and 32-bit Q in bits [63:32]. Every
+bank runs the same 8-cycle schedule, offset by its index. At cycle t, bank b
+performs the operation of slot (t - b) mod 8:
+
+=========  ===========  ===========  ============  ============  ============  ============  =============  =============
+Slot       0            1            2             3             4             5             6              7
+=========  ===========  ===========  ============  ============  ============  ============  =============  =============
+Operation  pipe 0 read  pipe 1 read  drain 0 read  pipe 0 write  pipe 1 write  drain 1 read  clear 0 write  clear 1 write
+=========  ===========  ===========  ============  ============  ============  ============  =============  =============
+
+Two operations never meet on one bank, and no arbitration is needed. Because
+consecutive subcarriers lie in consecutive banks, a pipe in step with the
+schedule writes one sample a cycle. After a gap the next sample waits at most
+seven cycles in ``bank_align``.
+
+A bank unit reads at slot s, registers the SRAM data at s + 1, adds into its
+sum register at s + 2 and writes at s + 3. Pipe 1 adds one cycle after pipe 0.
+When both accessed the same address, pipe 1's add takes pipe 0's sum register
+in place of the stale SRAM data. This forwarding closes the accumulate loop in
+one core cycle: sum register, forwarding multiplexer, 32-bit saturating add,
+sum register. The crossbar is registered at both ends, at the output of
+``bank_align`` and at the input of the bank unit, and the bank read data is
+registered before the output stage.
+
+Drain and clear
+---------------
+
+A drain stream walks k = 0 to 838, one subcarrier a cycle, and a drain takes
+839 cycles. An ungrouped occasion drains on stream 0 from its own slot. A
+grouped occasion drains slot 0 on stream 0 and slot 1 on stream 1 at the same
+time. Only one drain runs at a time, because the AXI4-Stream carries one packet
+at a time. The drain issues only when the output stage has room. After a pause
+it resumes at the next cycle in which the schedule reaches its bank. Clear 0
+writes zero to the word that drain 0 read four cycles earlier, and clear 1 the
+word that drain 1 read two cycles earlier. A clear therefore pauses with its
+drain. Each slot's clear position is exported to the parsers.
+
+The output stage shifts and saturates each component, packs the subcarriers
+into beats and holds up to 8 beats in its FIFO, which the drain never
+overflows.
+
+A new occasion may open in a slot whose drain has started. Its parser issues
+sample k to that slot only when the slot is not being cleared or its clear
+position is beyond k + 32. The 32 subcarriers cover the cycles from the drain
+read to the clear write. The sample's own path through the pipe only adds
+delay. The guard therefore holds for any pipe depth and while ``m_axis_tready``
+holds the drain.
+
+After an aborted section, the first sample of the next section on the same
+lane waits until its pipe and its ``bank_align`` are empty. Its subcarrier
+0 would otherwise fall out of step with the samples still queued, and the
+queue could overflow.
+
+Occasions
+=========
+
+An occasion configuration with a non-zero expected count arms its table
+entry, and one with an expected count of zero writes it unarmed. The
+``occasion_tracker`` has two slot records. A record holds the occasion, its
+grouped flag, shift, expected, admitted and completed counts, the aborted
+flag, the deadline counter and the late flag. A grouped occasion uses one
+record and keeps both slots busy.
+
+The tracker takes one header request a cycle, lane A first when both ask. Its
+state is registered, and a request in the next cycle sees the previous
+decision. For a PRACH data header of occasion o from an RU with group bit r:
+
+1. If o is open in a record that is still admitting (admitted below expected
+   and not late), the section is admitted. Its slot is the record's slot, or
+   slot r for a grouped occasion. The admitted count goes up by one.
+2. Otherwise, if entry o is armed, the occasion opens in a free slot (both
+   slots if grouped). The record copies the entry, the entry's arming is
+   consumed in that cycle, the deadline starts, and the section is admitted
+   as the first. If no slot is free, the parser holds its lane and asks again
+   in every cycle.
+3. Otherwise the whole section is discarded and counted.
+
+A slot is free for an open when it holds no open record. A slot whose drain
+has started is free. Because the arming is consumed at the open, a
+configuration that arrives while the occasion is open arms its next use, and
+no drain cancels it. If the next use is armed while the occasion is still
+open, a section that the open record no longer admits opens the next use in
+a free slot.
+
+The deadline counts from the cycle in which the occasion opens. The record
+becomes late when deadline x 64 cycles have passed (a deadline of 0 makes it
+late from the cycle after the open). The largest deadline is 4,194,240 cycles
+(3.79 ms). An armed occasion that has not opened has no running deadline.
+
+A contribution completes when its last sample has been written to the SRAM,
+or, for an aborted section, when its abort marker leaves ``bank_align``. The
+drain of a record starts when the completed count equals the expected count,
+or when the record is late and the completed count equals the admitted count.
+A record that is ready waits while another drain runs. At drain start the
+record is freed and the packet's flags go to the output stage.
+
+When a record is late, a parser that holds a section of that record and whose
+FIFO has been empty for the last 256 consecutive core cycles aborts the
+section. A dead lane therefore delays a deadline drain by at most about 300
+cycles.
+
+While a grouped header waits for its slots, no other occasion may open, so
+each slot stays free once its record is released. Sections of open records
+are still admitted. A section of a further occasion, when both slots are open,
+holds its lane until a slot frees. The deadlines of the open occasions bound
+that wait. The engine keeps at most two occasions in progress across both
+lanes (one if it is grouped), so that the sections that free a slot are never
+queued behind a held one.
+
+Each packet carries three flags in ``m_axis_tuser``. Late means the drain was
+started by the deadline. Partial means an admitted section was aborted or the
+completed count was below the expected count at drain start. Discards is the
+number of sections discarded since the previous packet's drain started,
+saturating at 3.
+
+Resets of one domain
+====================
+
+No port accepts a transfer while the logic behind it is in reset. A lane
+drops pairs while either its lane side or the core is in reset, and
+``rxa_ready`` is low until both are out of reset and the handshake is done.
+``m_axis_tvalid`` is 0 during and after a core reset until a packet is
+drained. The pass-through holds its control bits at 0 in both stages during a
+fab reset, and ``pt_out_ctrl`` reads 0.
+
+================  =====================================================================
+Reset             Effect when asserted alone
+================  =====================================================================
+``core_rst_n``    Every core register returns to reset: tables unarmed and zero, slot
+                  records empty, output idle, ``m_axis_tvalid``, ``rxa_ready``,
+                  ``rxb_ready``, ``rxa_credit`` and ``rxb_credit`` at 0. The lane sides
+                  see ``accept_req`` at 0 and drop every pair. After the release the
+                  tracker clears subcarriers 0 to 838 of both slots on streams 0 and 1
+                  with no output (about 850 cycles). Only then can a lane's handshake
+                  raise its ready.
+``rxa_rst_n``     The lane A side drops ``live`` and holds its write pointer at 0. The
+                  core sees ``accept_ack`` fall, drops ``rxa_ready``, empties the read
+                  side and aborts parser A's section, which completes as aborted. Then
+                  the handshake runs again. Lane B, the core and the pass-through go on
+                  undisturbed. ``rxb_rst_n`` acts the same way on lane B.
+``fab_rst_n``     The 16 control bits of both pass-through stages go to 0. The data
+                  bits are not reset, and nothing outside the pass-through changes.
+================  =====================================================================
+
+Sizes and margins
+=================
+
+Throughput
+----------
+
+At the full lane rate one word arrives every 1 ns, and a data section of 858
+words takes 858 ns per lane. Both lanes together deliver one repetition (one
+section) every 429 ns, which is 429 x 1.10592 = 474.4 core cycles. The target
+of one repetition per 480 cycles leaves 5.6 cycles, or 1.2%, for every stall. A
+pipe needs 839 cycles for a section that the lane delivers in 948.9 cycles. The
+pipes are therefore not the limit.
+
+A drain takes 839 cycles and only one runs at a time. The lane-limited rate
+therefore holds while occasions average at least two sections (two sections
+take 948.9 cycles, more than one drain). Occasions of one section each run at
+the drain's rate, about one repetition per 840 cycles.
+
+Credit round trip
+-----------------
+
+The FIFO has 8 entries of one pair (2 ns) each. To keep a lane busy, the
+credit for pair 0 must be back in time for pair 8, whose first word is on the
+pins at 16 ns. Pair 0's last word was on the pins at 1 ns, so the round trip
+from that word to the first word of the pair that its credit allows must be
+under 15 ns. The block's share is planned at 6 ns:
+
+========================================================================  ===================
+Step                                                                      Time
+========================================================================  ===================
+falling-edge word to FIFO write at the next rising edge                   1.0 ns
+write pointer through the two-flop synchronizer, worst phase              3 cycles, 2.7 ns
+parser read and pop                                                       1 cycle, 0.9 ns
+credit register                                                           1 cycle, 0.9 ns
+credit output budget (40% of the period)                                  0.36 ns
+total                                                                     5.9 ns
+========================================================================  ===================
+
+The engine's share is then at most 8 ns, from the credit at the pin to the
+first word of the next pair at the pins, which leaves 1 ns. The testbench's
+engine model uses 8 ns.
+
+Accumulate loop and one-cycle paths
+-----------------------------------
+
+The accumulate loop has the period less the setup uncertainty,
+904.2 - 27.2 = 877 ps. The launching flop's clock-to-output (about 70 ps) and
+the capturing flop's setup (about 25 ps, both the kit's LVT scan flop at SS)
+leave 782 ps for the forwarding multiplexer, the 32-bit saturating add and
+the wires inside the bank unit. With the 5% OCV derate on the data path, the
+logic must stay under about 745 ps. A hand estimate with LVT cells gives
+about 720 ps. The first synthesis gives the real figure.
+
+The SRAM read path has a clock-to-output of 218 ps, 240 ps with the 10%
+derate, which leaves about 610 ps to reach the bank unit's register in the
+channel (an estimate, because the SRAM has only a typical view). Each
+crossbar crossing gets a whole cycle, with about 780 ps for the wire from
+``bank_align`` to the farthest bank unit.
+
+Lane capture window
+-------------------
+
+Lane data is valid from 150 ps before to 150 ps after each forwarded edge at
+the pins. With the clock reaching the capture flops 120 ps after the pin and
+the data delayed by the same 120 ps, setup has 150 - 30 - t_setup and hold has
+150 - 8 - t_hold before spreads. With the kit's scan flops at SS and a sharp
+clock edge (setup about 25 ps, hold about 15 ps) this is about 95 ps and 127
+ps. The 20 ps spread of clock arrival and the 30 ps spread of data delay take
+up to 50 ps of each. Because the data path is built to track the clock path,
+the margins hold at FF too.
+
+Die size
+--------
+
+The cells are estimated at about 6,600 um2: 8,500 scan flops at 0.36 um2
+(3,100 um2), 40,000 logic cells at about 0.08 um2 (3,200 um2), and about
+300 um2 for the clock tree, hold and repair cells. The eight macros add
+8 x 16.72 x 42 = 5,618 um2. At 52% utilization the core needs
+(6,600 + 5,618) / 0.52 = 23,496 um2. At 1.3 tall to 1 wide that is
+sqrt(23,496 / 1.3) = 134.4 um wide by 174.8 um tall. The first synthesis fixes
+the cell area, and the die follows from it with the same two rules.
+
+``PIPES`` sets most of the area. It is planned at 2, and 2 or 3 is accepted.
+Only the 2-pipe schedule is built. The first synthesis sets the figure.
+
+=========================  ====================  ================
+Figure                     Estimate              First synthesis
+=========================  ====================  ================
+``PIPES``                  2                     not yet run
+cells                      48,000                not yet run
+cell area                  6,600 um2             not yet run
+core, width x height       134.4 x 174.8 um      not yet run
+=========================  ====================  ================
+
+Floorplan
+=========
+
+The data flows from south to north: lanes and parsers in the south, the
+macro field in the middle, and the drain and AXI output in the north. The
+pass-through crosses the macro field from west to east.
+
+===========  ===========  ==================================================================
+Band         Height       Contents
+===========  ===========  ==================================================================
+South        about 63 um  lane pins and capture flops at the south edge (A west, B east),
+                          FIFOs, parsers, tables, pipe 0 in the west half and pipe 1 in the
+                          east half, ``bank_align`` at the top of each pipe
+Macro field  about 94 um  two rows of four macros with their bank units, the spine, and the
+                          pass-through strips along the west and east edges
+North        about 15 um  ``occasion_tracker``, ``output_stage``, AXI pins
+===========  ===========  ==================================================================
+
+The band heights follow from the cell area of each band. From the unit
+estimates of the plan, the south band holds 71% of the cells (34,800 of
+48,800), about 4,700 um2, which fills 63 x 134.4 um to about 56%. The macro
+field takes two rows of 42 um macros and about 10 um of keep-out at its edges
+and between the rows, 94 um in all. With the 8 macros (5,618 um2), the
+accumulator (about 1,080 um2) and the pass-through (about 340 um2) it is also
+about 56% full. The north band holds the tracker and the output stage (about
+470 um2), about 23% of its area, and the spare room takes the AXI output
+drivers and the root of the ``core_clk`` tree. The three bands
+add up to 172 um, within the rounding of the 174.8 um estimate. They scale
+with the die when the first synthesis fixes it.
+
+In each macro row the four macros form two facing pairs, mirrored (MY) on the
+left and unrotated (R0) on the right. The SRAM signal pins are on the macro's
+left edge on M4. In each pair both pin edges therefore face a 16 um channel.
+The channel holds the two bank units of its pair and the delay cells for the
+SRAM inputs. Two bank units take about 277 um2, about 41% of a 16 x 42 um
+channel section. Across the die, two strips of 8 um, two pairs of 16.72 + 16 +
+16.72 = 49.44 um and the spine fill the width, which leaves 134.4 - 16 - 98.9 =
+19.5 um, about 20 um, for the spine between the pairs. The spine carries the
+crossbar north from ``bank_align`` and the drain data north to the output
+stage.
+
+Each pass-through stage is 528 flops (about 190 um2) plus buffers, about 230
+um2, which fills an 8 um strip over the 94 um of the macro field to about 31%.
+The first stage is placed in the west strip and the second in the east strip,
+so the crossing gets a whole ``fab_clk`` cycle.
+
+Pins
+----
+
+=====  ====  ======================================================================
+Edge   Pins  Contents
+=====  ====  ======================================================================
+South  63    lane A at the west end, lane B at the east end, scan in the middle.
+             Each lane's 19 data pins and its clock pin lie within about 10 um.
+North  85    AXI4-Stream, with ``core_clk`` and ``core_rst_n`` in the middle
+West   530   ``pt_in_data``, ``pt_in_ctrl``, ``fab_clk``, ``fab_rst_n``
+East   528   ``pt_out_data``, ``pt_out_ctrl``
+=====  ====  ======================================================================
+
+The pass-through word is ``{ctrl, data}``. Bit 0 (``pt_in_data[0]``) is the
+southmost pin, the order ascends to the north, and every east pin lies at the
+same height as its west pin, so that both neighbours abut without crossing
+wires. The pins lie on M4 and M6 within the height of the macro field, 264 on
+each layer, which gives a pitch of 94 / 264 = 0.36 um, well above the M4 and
+M6 track pitches (48 and 64 nm).
+
+Routing
+-------
+
+Signals route on M1 to M7. The crossbar and the drain run north and south,
+mostly on M5 and M7. The 528 pass-through nets run east and west across the
+macro field on M6, and on M4 inside the edge strips. The macros block only
+M1 to M4, and the two compete only at vias. The crossing takes 528 of the
+about 1,468 M6 tracks over the macro field (36%).
+
+Clock trees
+===========
+
+``core_clk`` is built as one tree from its north pin, with a target of 80 ps
+skew and 350 ps insertion delay. The SRAM clock pins are balanced with the
+register tree, not on a tree of their own.
+
+Each lane clock has a short branch of its own from its pin to its capture
+flops, with 120 ps of insertion from the pin, 20 ps of arrival spread at the
+capture flops and 30 ps of spread in the pin-to-flop data delays.
+``fab_clk`` enters on the west edge and reaches both strips.
+
+Clock gates stop idle logic. There is one per rotate pipe (enabled while an
+input or any stage is valid), one per bank unit (enabled one cycle ahead of
+any operation), and one for the output stage (enabled while its FIFO is not
+empty or a drain runs).
+
+The SRAM's typical-only view asks for 50 ps of hold, 55 ps with the 10% derate,
+at every corner. With the 8 ps hold uncertainty this is 63 ps, more than a
+flop's clock-to-output at FF (about 35 to 45 ps). Each of the 592 SRAM inputs
+(8 address, 64 data, chip enable and write enable per macro) therefore needs
+about one delay cell. About 600 are budgeted in the channels, under 40 um2.
+These figures rest on the SRAM's typical-only view and are estimates.
+
+Power grid
+==========
+
+The grid uses M1 and M2 rails along the cell rows, M5 and M6 straps, and M7
+straps that carry the block's supply pins. The macros' M4 supply pins are
+reached by M5 straps over each macro. The static IR-drop limit is 3% per rail
+(VDD and VSS each) for the block's own grid, from the M7 pins to the cell
+rails. The analysis assumes 3 mW per SRAM, 24 mW for the eight, which is an
+estimate because the SRAM has only a typical view. The logic power comes
+from the activity of the sustained workload run.
+
+Scan
+====
+
+There are eight chains. No chain changes clock, and no lockup latch is needed.
+
+=======  ============  ==============================================  ================
+Chain    Clock         Contents                                        Flops (estimate)
+=======  ============  ==============================================  ================
+0 to 3   ``core_clk``  every core flop except the reset synchronizers  about 1,660 each
+4        ``fab_clk``   first pass-through stage (west strip)           528
+5        ``fab_clk``   second pass-through stage (east strip)          528
+6        ``rxa_clk``   lane A write side                               about 400
+7        ``rxb_clk``   lane B write side                               about 400
+=======  ============  ==============================================  ================
+
+The falling-edge capture flops of a lane use the kit's falling-edge scan flop
+and form a segment of their own at the scan-in end of the lane's chain. Each
+hop from that segment into the rising-edge flops then has half a shift period
+for setup and for hold. The reset synchronizers (two flops per domain) are left
+out of every chain. The longest chain needs about 1,660 shift cycles (16.6 us
+at 100 MHz).
+
+Cells
+=====
+
+Synthesis uses RVT and LVT cells. The bank units need LVT to close the
+accumulate loop. SLVT is left for repair and is held to at most 35% of the
+cells.

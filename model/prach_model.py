@@ -1,0 +1,501 @@
+# PRACH combiner reference model
+
+import math
+from dataclasses import dataclass, field
+from typing import NamedTuple
+
+SAMPLES = 839
+PRBS = 70
+GROUPS = 18
+GROUP_SAMPLES = 48
+SECTION_WORDS = 858
+CONFIG_WORDS = 4
+RUS = 32
+OCCASIONS = 8
+SLOTS = 2
+UNGROUPED_BEATS = 420
+GROUPED_BEATS = 839
+
+TYPE_DATA = 0
+TYPE_RU = 1
+TYPE_OCCASION = 2
+TYPE_RESERVED = 3
+
+START = (1, 0)
+CONTINUATION = (1, 1)
+IDLE = (0, 0)
+ERROR = (0, 1)
+
+
+class ModelError(Exception):
+    pass
+
+
+# Integer helpers
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    low = -(1 << (bits - 1))
+    return max(low, min(high, value))
+
+
+def sat16(value):
+    return saturate(value, 16)
+
+
+def sat32(value):
+    return saturate(value, 32)
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        return value - (1 << bits)
+    return value
+
+
+def round_half_away(value):
+    return int(math.copysign(math.floor(abs(value) + 0.5), value))
+
+
+# Quarter-wave sine table
+
+QUARTER_TABLE = [round_half_away(32767 * math.sin(2 * math.pi * j / 1024)) for j in range(256)] + [32767]
+
+
+def phase_index(phase):
+    return ((phase + 32) >> 6) & 0x3FF
+
+
+def sine_cosine(index):
+    quadrant = (index >> 8) & 3
+    r = index & 0xFF
+    direct = QUARTER_TABLE[r]
+    mirror = QUARTER_TABLE[256 - r]
+    if quadrant == 0:
+        return direct, mirror
+    if quadrant == 1:
+        return mirror, -direct
+    if quadrant == 2:
+        return -direct, -mirror
+    return -mirror, direct
+
+
+# Sample arithmetic
+
+def expand(mantissa, exponent):
+    return sat16(signed(mantissa, 9) << exponent)
+
+
+def rotate(x_i, x_q, index):
+    sine, cosine = sine_cosine(index)
+    y_i = sat16((x_i * cosine + x_q * sine + (1 << 14)) >> 15)
+    y_q = sat16((x_q * cosine - x_i * sine + (1 << 14)) >> 15)
+    return y_i, y_q
+
+
+def apply_gain(value, gain):
+    return (value * (gain & 0xFFFF) + 128) >> 8
+
+
+def output_value(total, shift):
+    return sat16(total >> shift)
+
+
+def contribution(exponents, i_mantissas, q_mantissas, step, gain):
+    result = []
+    phase = 0
+    for k in range(len(i_mantissas)):
+        exponent = exponents[k // 12]
+        x_i = expand(i_mantissas[k], exponent)
+        x_q = expand(q_mantissas[k], exponent)
+        y_i, y_q = rotate(x_i, x_q, phase_index(phase))
+        result.append((apply_gain(y_i, gain), apply_gain(y_q, gain)))
+        phase = (phase + step) & 0xFFFF
+    return result
+
+
+# Section word builders
+
+def header_word(section_type, ru=0, occasion=0, repetition=0):
+    return ((section_type & 3) << 16) | ((ru & 0x1F) << 11) | ((occasion & 7) << 8) | ((repetition & 0xF) << 4)
+
+
+def data_section(ru, occasion, repetition, exponents, i_mantissas, q_mantissas):
+    if len(exponents) != PRBS or len(i_mantissas) != SAMPLES or len(q_mantissas) != SAMPLES:
+        raise ModelError("data section needs 70 exponents and 839 I and Q mantissas")
+    padded = list(exponents) + [0] * (4 * GROUPS - PRBS)
+    words = [header_word(TYPE_DATA, ru, occasion, repetition)]
+    for g in range(GROUPS):
+        words.append(sum((padded[4 * g + n] & 0xF) << (4 * n) for n in range(4)))
+        for k in range(GROUP_SAMPLES * g, min(GROUP_SAMPLES * (g + 1), SAMPLES)):
+            words.append(((i_mantissas[k] & 0x1FF) << 9) | (q_mantissas[k] & 0x1FF))
+    return words
+
+
+def ru_config_section(ru, step, gain, group):
+    return [header_word(TYPE_RU, ru=ru), step & 0xFFFF, gain & 0xFFFF, group & 1]
+
+
+def occasion_config_section(occasion, expected, deadline, shift, grouped):
+    return [header_word(TYPE_OCCASION, occasion=occasion), expected & 0x3FF, deadline & 0xFFFF,
+            (shift & 0xF) | ((grouped & 1) << 4)]
+
+
+def sample_position(k):
+    return 2 + k + k // GROUP_SAMPLES
+
+
+# Lane framing
+
+def frame_pair(first_word, second_word, frames):
+    return [(frames[0] << 18) | (first_word & 0x3FFFF), (frames[1] << 18) | (second_word & 0x3FFFF)]
+
+
+def lane_words(section_words):
+    if len(section_words) % 2:
+        raise ModelError("a section must fill whole pairs")
+    words = []
+    for n in range(0, len(section_words), 2):
+        frames = START if n == 0 else CONTINUATION
+        words += frame_pair(section_words[n], section_words[n + 1], frames)
+    return words
+
+
+def error_pair(first_word=0, second_word=0):
+    return frame_pair(first_word, second_word, ERROR)
+
+
+def idle_pair():
+    return frame_pair(0, 0, IDLE)
+
+
+# Lane parser
+
+@dataclass
+class Section:
+    kind: str
+    start: int
+    end: int = 0
+    words: list = field(default_factory=list)
+    complete: bool = False
+
+    @property
+    def section_type(self):
+        return (self.words[0] >> 16) & 3
+
+    @property
+    def ru(self):
+        return (self.words[0] >> 11) & 0x1F
+
+    @property
+    def occasion(self):
+        return (self.words[0] >> 8) & 7
+
+    @property
+    def repetition(self):
+        return (self.words[0] >> 4) & 0xF
+
+    def exponents(self):
+        values = []
+        for g in range(GROUPS):
+            position = 1 + 49 * g
+            word = self.words[position] if position < len(self.words) else 0
+            values += [(word >> (4 * n)) & 0xF for n in range(4)]
+        return values[:PRBS]
+
+    def samples(self):
+        i_mantissas = []
+        q_mantissas = []
+        for k in range(SAMPLES):
+            position = sample_position(k)
+            if position >= len(self.words):
+                break
+            i_mantissas.append((self.words[position] >> 9) & 0x1FF)
+            q_mantissas.append(self.words[position] & 0x1FF)
+        return i_mantissas, q_mantissas
+
+
+def section_length(section_type):
+    return SECTION_WORDS if section_type == TYPE_DATA else CONFIG_WORDS
+
+
+def parse_lane(words):
+    if len(words) % 2:
+        raise ModelError("lane word list must hold whole pairs")
+    sections = []
+    current = None
+
+    # Walk the pairs in lane time
+    for time in range(len(words) // 2):
+        first = words[2 * time]
+        second = words[2 * time + 1]
+        frames = ((first >> 18) & 1, (second >> 18) & 1)
+        pair = [first & 0x3FFFF, second & 0x3FFFF]
+        if frames == IDLE:
+            continue
+
+        # End the section in progress
+        if current is not None and frames != CONTINUATION:
+            current.end = time
+            sections.append(current)
+            current = None
+        if frames != START and current is None:
+            continue
+
+        # Open a section at its start pair
+        if frames == START:
+            section_type = (pair[0] >> 16) & 3
+            if section_type == TYPE_RESERVED:
+                continue
+            kind = {TYPE_DATA: "data", TYPE_RU: "ru", TYPE_OCCASION: "occasion"}[section_type]
+            current = Section(kind, time)
+
+        # Collect words up to the section length
+        current.words += pair
+        if len(current.words) == section_length(current.section_type):
+            current.end = time + 1
+            current.complete = True
+            sections.append(current)
+            current = None
+
+    if current is not None:
+        current.end = None
+        sections.append(current)
+    return sections
+
+
+# Tables, occasion tracker, accumulator and output stage
+
+class Beat(NamedTuple):
+    tdata: int
+    tkeep: int
+    tlast: int
+    tuser: int
+
+    def word(self):
+        return (self.tlast << 88) | (self.tkeep << 80) | (self.tuser << 64) | self.tdata
+
+
+@dataclass
+class Packet:
+    occasion: int
+    late: int
+    partial: int
+    grouped: int
+    discards: int
+    beats: list
+
+    @property
+    def tuser(self):
+        return self.beats[0].tuser
+
+
+@dataclass
+class RuEntry:
+    step: int = 0
+    gain: int = 0
+    group: int = 0
+
+
+@dataclass
+class OccasionEntry:
+    armed: bool = False
+    expected: int = 0
+    deadline: int = 0
+    shift: int = 0
+    grouped: int = 0
+
+
+@dataclass
+class Record:
+    occasion: int
+    grouped: int
+    expected: int
+    shift: int
+    slots: tuple
+    admitted: int = 0
+    completed: int = 0
+    aborted: bool = False
+
+
+@dataclass
+class Admission:
+    decision: str
+    record: Record = None
+    slot: int = 0
+    step: int = 0
+    gain: int = 0
+
+
+def half_word(total_i, total_q, shift):
+    return ((output_value(total_q, shift) & 0xFFFF) << 16) | (output_value(total_i, shift) & 0xFFFF)
+
+
+class Combiner:
+    def __init__(self):
+        self.ru_table = [RuEntry() for _ in range(RUS)]
+        self.occasion_table = [OccasionEntry() for _ in range(OCCASIONS)]
+        self.records = []
+        self.sums = [[[0, 0] for _ in range(SAMPLES)] for _ in range(SLOTS)]
+        self.discards = 0
+        self.grouped_waiting = {}
+        self.packets = []
+
+    def write_ru(self, ru, step, gain, group):
+        self.ru_table[ru] = RuEntry(step & 0xFFFF, gain & 0xFFFF, group & 1)
+
+    def write_occasion(self, occasion, expected, deadline, shift, grouped):
+        expected &= 0x3FF
+        self.occasion_table[occasion] = OccasionEntry(expected != 0, expected, deadline & 0xFFFF, shift & 0xF,
+                                                      grouped & 1)
+
+    def free_slots(self):
+        busy = {slot for record in self.records for slot in record.slots}
+        return [slot for slot in range(SLOTS) if slot not in busy]
+
+    def request(self, occasion, ru, requester=0):
+        entry_ru = self.ru_table[ru]
+        group = entry_ru.group
+
+        # Admit into an open record
+        for record in self.records:
+            if record.occasion == occasion and record.admitted < record.expected:
+                record.admitted += 1
+                slot = group if record.grouped else record.slots[0]
+                self.grouped_waiting.pop(requester, None)
+                return Admission("admit", record, slot, entry_ru.step, entry_ru.gain)
+
+        # Open an armed occasion
+        entry = self.occasion_table[occasion]
+        if entry.armed:
+            free = self.free_slots()
+            others_waiting = [o for lane, o in self.grouped_waiting.items() if lane != requester]
+            needed = SLOTS if entry.grouped else 1
+            if len(free) < needed or others_waiting:
+                if entry.grouped:
+                    self.grouped_waiting[requester] = occasion
+                return Admission("wait")
+            slots = tuple(free) if entry.grouped else (free[0],)
+            record = Record(occasion, entry.grouped, entry.expected, entry.shift, slots, admitted=1)
+            self.records.append(record)
+            entry.armed = False
+            self.grouped_waiting.pop(requester, None)
+            slot = group if record.grouped else slots[0]
+            return Admission("admit", record, slot, entry_ru.step, entry_ru.gain)
+
+        # Discard the whole section
+        self.discards += 1
+        self.grouped_waiting.pop(requester, None)
+        return Admission("discard")
+
+    def complete(self, admission, values, aborted=False):
+        record = admission.record
+        sums = self.sums[admission.slot]
+        for k, (z_i, z_q) in enumerate(values):
+            sums[k][0] = sat32(sums[k][0] + z_i)
+            sums[k][1] = sat32(sums[k][1] + z_q)
+        record.completed += 1
+        record.aborted = record.aborted or aborted
+
+        # Drain on the expected count only, because deadlines are treated as infinite
+        if record.completed == record.expected:
+            self.drain(record)
+
+    def drain(self, record):
+        self.records.remove(record)
+        partial = int(record.aborted or record.completed < record.expected)
+        discards = min(self.discards, 3)
+        self.discards = 0
+        tuser = record.occasion | (partial << 4) | (record.grouped << 5) | (discards << 6)
+        beats = []
+        if record.grouped:
+            low_sums, high_sums = self.sums[0], self.sums[1]
+            for k in range(GROUPED_BEATS):
+                low = half_word(*low_sums[k], record.shift)
+                high = half_word(*high_sums[k], record.shift)
+                beats.append(Beat((high << 32) | low, 0xFF, int(k == GROUPED_BEATS - 1), tuser))
+        else:
+            sums = self.sums[record.slots[0]]
+            for j in range(UNGROUPED_BEATS):
+                low = half_word(*sums[2 * j], record.shift)
+                last = j == UNGROUPED_BEATS - 1
+                high = 0 if last else half_word(*sums[2 * j + 1], record.shift)
+                beats.append(Beat((high << 32) | low, 0x0F if last else 0xFF, int(last), tuser))
+        for slot in record.slots:
+            self.sums[slot] = [[0, 0] for _ in range(SAMPLES)]
+        packet = Packet(record.occasion, 0, partial, record.grouped, discards, beats)
+        self.packets.append(packet)
+        return packet
+
+
+# Two-lane transaction run
+
+def run_lanes(lane_a, lane_b, combiner=None):
+    combiner = combiner or Combiner()
+    lanes = [lane if lane and isinstance(lane[0], Section) else parse_lane(lane)
+             for lane in (lane_a, lane_b)]
+    cursor = [0, 0]
+    delay = [0, 0]
+    blocked = [False, False]
+    pending = []
+    sequence = 0
+
+    def release(lane, now):
+        if blocked[lane]:
+            blocked[lane] = False
+            delay[lane] = max(delay[lane], now - lanes[lane][cursor[lane]].start)
+
+    def lane_time(lane):
+        section = lanes[lane][cursor[lane]]
+        if section.kind == "data":
+            return section.start + delay[lane]
+        return (section.end if section.end is not None else section.start) + delay[lane]
+
+    # Order events by lane time: completions, then lane A, then lane B
+    while True:
+        candidates = [(time, 0, order) for time, order, _, _, _ in pending]
+        for lane in range(2):
+            if cursor[lane] < len(lanes[lane]) and not blocked[lane]:
+                candidates.append((lane_time(lane), 1 + lane, 0))
+        if not candidates:
+            if any(cursor[lane] < len(lanes[lane]) for lane in range(2)):
+                raise ModelError("a waiting section cannot proceed without a deadline drain")
+            break
+        now, source, order = min(candidates)
+
+        # Complete an admitted section
+        if source == 0:
+            index = next(n for n, event in enumerate(pending) if event[1] == order)
+            _, _, admission, values, aborted = pending.pop(index)
+            combiner.complete(admission, values, aborted)
+            release(0, now)
+            release(1, now)
+            continue
+
+        # Take the next section of a lane
+        lane = source - 1
+        section = lanes[lane][cursor[lane]]
+        if section.kind == "ru" and section.complete:
+            combiner.write_ru(section.ru, section.words[1], section.words[2], section.words[3])
+        elif section.kind == "occasion" and section.complete:
+            combiner.write_occasion(section.occasion, section.words[1], section.words[2],
+                                    section.words[3] & 0xF, (section.words[3] >> 4) & 1)
+        elif section.kind == "data":
+            admission = combiner.request(section.occasion, section.ru, lane)
+            if admission.decision == "wait":
+                blocked[lane] = True
+                continue
+            if admission.decision == "admit" and section.end is not None:
+                i_mantissas, q_mantissas = section.samples()
+                values = contribution(section.exponents(), i_mantissas, q_mantissas, admission.step,
+                                      admission.gain)
+                sequence += 1
+                pending.append((section.end + delay[lane], sequence, admission, values, not section.complete))
+        cursor[lane] += 1
+        release(1 - lane, now)
+    return combiner.packets
+
+
+def packets_to_beats(packets):
+    return [beat for packet in packets for beat in packet.beats]

@@ -1,0 +1,300 @@
+# Reference model checks
+
+import math
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
+
+import model as m  # noqa: E402
+
+# Deadlines are never reached here: the model drains on the expected count only.
+DEADLINE = 0xFFFF
+
+
+def flat_section(ru, occasion, repetition=0, exponent=0, i_value=0, q_value=0):
+    return m.data_section(ru, occasion, repetition, [exponent] * m.PRBS, [i_value] * m.SAMPLES,
+                          [q_value] * m.SAMPLES)
+
+
+def sparse_section(ru, occasion, exponents, samples, repetition=0):
+    i_mantissas = [0] * m.SAMPLES
+    q_mantissas = [0] * m.SAMPLES
+    for k, (i_value, q_value) in samples.items():
+        i_mantissas[k] = i_value
+        q_mantissas[k] = q_value
+    prb_exponents = [0] * m.PRBS
+    for prb, exponent in exponents.items():
+        prb_exponents[prb] = exponent
+    return m.data_section(ru, occasion, repetition, prb_exponents, i_mantissas, q_mantissas)
+
+
+def lane(*sections):
+    words = []
+    for section in sections:
+        words += m.lane_words(section)
+    return words
+
+
+def unpack_half(half):
+    return m.signed(half, 16), m.signed(half >> 16, 16)
+
+
+def ungrouped_subcarrier(packet, k):
+    beat = packet.beats[k // 2]
+    return unpack_half(beat.tdata >> (32 * (k % 2)))
+
+
+# Sine table
+
+def test_quarter_table_symmetry():
+    table = m.QUARTER_TABLE
+    print("checking quarter table and quadrant mapping")
+    assert len(table) == 257
+    assert table[0] == 0 and table[128] == 23170 and table[256] == 32767
+    assert all(table[j] < table[j + 1] for j in range(256))
+    for j in range(257):
+        exact = 32767 * math.sin(2 * math.pi * j / 1024)
+        assert abs(exact - table[j]) <= 0.5
+        assert abs(abs(exact - math.floor(exact)) - 0.5) > 1e-6
+    for index in range(1024):
+        sine, cosine = m.sine_cosine(index)
+        assert m.sine_cosine((index + 512) % 1024) == (-sine, -cosine)
+        assert m.sine_cosine((index + 256) % 1024) == (cosine, -sine)
+        assert m.sine_cosine((1024 - index) % 1024) == (-sine, cosine)
+        assert abs(sine - 32767 * math.sin(2 * math.pi * index / 1024)) <= 0.5
+        assert abs(cosine - 32767 * math.cos(2 * math.pi * index / 1024)) <= 0.5
+
+
+def test_phase_index_rounding():
+    print("checking phase index rounding")
+    assert m.phase_index(0) == 0
+    assert m.phase_index(31) == 0
+    assert m.phase_index(32) == 1
+    assert m.phase_index(0x4000) == 256
+    assert m.phase_index(0xFFDF) == 1023
+    assert m.phase_index(0xFFE0) == 0
+
+
+# Rotation
+
+def test_rotation_quadrants():
+    print("rotating (1000, 0) and (0, 1000) through the four quadrants")
+    assert m.rotate(1000, 0, 0) == (1000, 0)
+    assert m.rotate(1000, 0, 256) == (0, -1000)
+    assert m.rotate(1000, 0, 512) == (-1000, 0)
+    assert m.rotate(1000, 0, 768) == (0, 1000)
+    assert m.rotate(0, 1000, 256) == (1000, 0)
+    assert m.rotate(0, 1000, 768) == (-1000, 0)
+    assert m.rotate(1000, 1000, 128) == (1414, 0)
+    assert m.rotate(1000, 0, 640) == (-707, 707)
+
+
+def test_rotation_and_expansion_saturate():
+    print("checking sat16 after expansion and rotation")
+    assert m.expand(0x100, 15) == -32768
+    assert m.expand(0x0FF, 15) == 32767
+    assert m.expand(0x0FF, 7) == 32640
+    assert m.expand(0x1FF, 4) == -16
+    assert m.rotate(32767, 32767, 128) == (32767, 0)
+    assert m.rotate(-32768, -32768, 128) == (-32768, 0)
+    assert m.rotate(-32768, 32767, 512) == (32767, -32766)
+
+
+# Gain, sum and output saturation
+
+def test_gain_rounding():
+    print("checking gain rounding")
+    assert m.apply_gain(40, 0x180) == 60
+    assert m.apply_gain(-24, 0x180) == -36
+    assert m.apply_gain(32767, 0xFFFF) == 8388224
+    assert m.apply_gain(-32768, 0xFFFF) == -8388480
+    assert m.apply_gain(-1, 0x0080) == 0
+
+
+def test_sum_saturation():
+    print("accumulating full-scale contributions of each sign past the 32-bit limit")
+    combiner = m.Combiner()
+    combiner.write_occasion(1, 300, DEADLINE, 0, 0)
+    admission = combiner.request(1, 0)
+    positive = [(8388224, -8388480)] * m.SAMPLES
+    for _ in range(255):
+        combiner.complete(admission, positive)
+    assert combiner.sums[admission.slot][0] == [2138997120, -2139062400]
+    combiner.complete(admission, positive)
+    assert combiner.sums[admission.slot][0] == [2147385344, -2147450880]
+    combiner.complete(admission, positive)
+    assert combiner.sums[admission.slot][0] == [2147483647, -2147483648]
+    combiner.complete(admission, [(-1, 1)] * m.SAMPLES)
+    assert combiner.sums[admission.slot][0] == [2147483646, -2147483647]
+
+
+def test_output_saturation_and_shift():
+    print("checking output shift and sat16")
+    assert m.output_value(2147483647, 15) == 32767
+    assert m.output_value(-2147483648, 15) == -32768
+    assert m.output_value(32767 << 3, 3) == 32767
+    assert m.output_value((32767 << 3) + 8, 3) == 32767
+    assert m.output_value(32768 << 3, 3) == 32767
+    assert m.output_value(-(32769 << 2), 2) == -32768
+    assert m.output_value(-1, 4) == -1
+    assert m.output_value(-17, 4) == -2
+
+
+# Hand-computed section
+
+def test_hand_computed_section_infinite_deadline():
+    print("running one section with step 0x4000, gain 0x0180, shift 2")
+    words = lane(m.ru_config_section(6, 0x4000, 0x0180, 1),
+                 m.occasion_config_section(3, 1, DEADLINE, 2, 0),
+                 sparse_section(6, 3, {0: 3, 1: 0, 69: 15},
+                                {0: (5, -3), 1: (-7, 2), 13: (100, 50), 838: (-256, 255)}))
+    packets = m.run_lanes(words, [])
+    assert len(packets) == 1
+    packet = packets[0]
+    assert len(packet.beats) == 420
+    assert ungrouped_subcarrier(packet, 0) == (15, -9)
+    assert ungrouped_subcarrier(packet, 1) == (6, 21)
+    assert ungrouped_subcarrier(packet, 13) == (18, -38)
+    assert ungrouped_subcarrier(packet, 838) == (12287, -12288)
+    nonzero = [k for k in range(m.SAMPLES) if ungrouped_subcarrier(packet, k) != (0, 0)]
+    assert nonzero == [0, 1, 13, 838]
+    last = packet.beats[-1]
+    assert last.tkeep == 0x0F and last.tlast == 1 and last.tdata >> 32 == 0
+    assert all(beat.tkeep == 0xFF and beat.tlast == 0 for beat in packet.beats[:-1])
+    assert {beat.tuser for beat in packet.beats} == {0x03}
+
+
+# Grouped packing
+
+def test_grouped_packing_infinite_deadline():
+    print("running a grouped occasion with one section per group")
+    lane_a = lane(m.ru_config_section(2, 0, 0x100, 0),
+                  m.ru_config_section(7, 0, 0x100, 1),
+                  m.occasion_config_section(4, 2, DEADLINE, 0, 1),
+                  flat_section(2, 4, exponent=2, i_value=10, q_value=-20))
+    lane_b = lane(flat_section(7, 4, exponent=1, i_value=-30, q_value=40))
+    lane_b = lane(m.ru_config_section(9, 0, 0, 0)) * 4 + lane_b
+    packets = m.run_lanes(lane_a, lane_b)
+    assert len(packets) == 1
+    packet = packets[0]
+    assert len(packet.beats) == 839
+    assert packet.tuser == 0x24
+    assert m.rotate(40, -80, 0) == (40, -80) and m.rotate(-60, 80, 0) == (-60, 80)
+    low = m.half_word(40, -80, 0)
+    high = m.half_word(-60, 80, 0)
+    for k, beat in enumerate(packet.beats):
+        assert beat.tdata == (high << 32) | low
+        assert beat.tkeep == 0xFF
+        assert beat.tlast == int(k == 838)
+
+
+# Occasion admission and discards
+
+def test_discard_count_saturates_infinite_deadline():
+    print("discarding five sections of an unarmed occasion, then one over the expected count")
+    lane_a = lane(m.ru_config_section(1, 0, 0x100, 0),
+                  m.occasion_config_section(0, 1, DEADLINE, 0, 0),
+                  m.occasion_config_section(6, 0, DEADLINE, 0, 0),
+                  *[flat_section(1, 6, i_value=1)] * 5,
+                  flat_section(1, 0, i_value=1),
+                  flat_section(1, 0, i_value=1),
+                  m.occasion_config_section(0, 1, DEADLINE, 0, 0),
+                  flat_section(1, 0, i_value=1))
+    packets = m.run_lanes(lane_a, [])
+    assert [packet.discards for packet in packets] == [3, 1]
+    assert [packet.tuser >> 6 for packet in packets] == [3, 1]
+    assert [packet.occasion for packet in packets] == [0, 0]
+
+
+def test_two_lanes_share_one_slot_infinite_deadline():
+    print("adding sections from both lanes into one slot")
+    lane_a = lane(m.ru_config_section(1, 0, 0x100, 0),
+                  m.occasion_config_section(5, 3, DEADLINE, 0, 0),
+                  flat_section(1, 5, i_value=100),
+                  flat_section(1, 5, i_value=100))
+    lane_b = lane(m.ru_config_section(2, 0, 0x100, 0)) * 8 + lane(flat_section(1, 5, q_value=7))
+    packets = m.run_lanes(lane_a, lane_b)
+    assert len(packets) == 1
+    assert {ungrouped_subcarrier(packets[0], k) for k in range(m.SAMPLES)} == {(200, 7)}
+
+
+def test_arming_consumed_at_open_infinite_deadline():
+    print("reconfiguring an open occasion arms its next use")
+    lane_a = lane(m.ru_config_section(1, 0, 0x100, 0),
+                  m.occasion_config_section(2, 2, DEADLINE, 0, 0),
+                  flat_section(1, 2, i_value=3),
+                  m.occasion_config_section(2, 1, DEADLINE, 1, 0),
+                  flat_section(1, 2, i_value=5),
+                  flat_section(1, 2, i_value=8),
+                  flat_section(1, 2, i_value=9))
+    combiner = m.Combiner()
+    packets = m.run_lanes(lane_a, [], combiner)
+    assert len(packets) == 2
+    assert ungrouped_subcarrier(packets[0], 0) == (8, 0)
+    assert ungrouped_subcarrier(packets[1], 0) == (4, 0)
+    assert [packet.discards for packet in packets] == [0, 0]
+    assert combiner.discards == 1
+
+
+def test_grouped_open_waits_for_both_slots_infinite_deadline():
+    print("holding a grouped open until the ungrouped occasion drains")
+    lane_a = lane(m.ru_config_section(1, 0, 0x100, 0),
+                  m.ru_config_section(2, 0, 0x100, 1),
+                  m.occasion_config_section(1, 2, DEADLINE, 0, 0),
+                  m.occasion_config_section(2, 2, DEADLINE, 0, 1),
+                  flat_section(1, 1, i_value=1),
+                  flat_section(1, 2, i_value=2))
+    lane_b = lane(m.ru_config_section(3, 0, 0, 0)) * 20 + lane(flat_section(1, 1, i_value=4),
+                                                              flat_section(2, 2, i_value=6))
+    packets = m.run_lanes(lane_a, lane_b)
+    assert [(packet.occasion, packet.grouped, len(packet.beats)) for packet in packets] == [(1, 0, 420),
+                                                                                             (2, 1, 839)]
+    assert unpack_half(packets[1].beats[5].tdata) == (2, 0)
+    assert unpack_half(packets[1].beats[5].tdata >> 32) == (6, 0)
+
+
+# Lane framing
+
+def test_section_word_layout():
+    print("checking section word positions and frame bits")
+    exponents = [n % 16 for n in range(m.PRBS)]
+    i_mantissas = [k % 512 for k in range(m.SAMPLES)]
+    q_mantissas = [(3 * k) % 512 for k in range(m.SAMPLES)]
+    words = m.data_section(21, 5, 9, exponents, i_mantissas, q_mantissas)
+    assert len(words) == 858
+    assert words[0] == (21 << 11) | (5 << 8) | (9 << 4)
+    assert words[1] == 0x3210 and words[50] == 0x7654
+    assert words[1 + 49 * 17] == 0x0054
+    assert words[m.sample_position(838)] == ((838 % 512) << 9) | ((3 * 838) % 512)
+    assert m.sample_position(838) == 857 and m.sample_position(48) == 51
+    framed = m.lane_words(words)
+    assert [word >> 18 for word in framed[:4]] == [1, 0, 1, 1]
+    parsed = m.parse_lane(framed)
+    assert len(parsed) == 1 and parsed[0].complete
+    assert parsed[0].exponents() == exponents
+    assert parsed[0].samples() == (i_mantissas, q_mantissas)
+
+
+def test_framing_errors_infinite_deadline():
+    print("aborting sections by an error pair and a start pair, dropping a reserved section")
+    reserved = m.lane_words([m.header_word(m.TYPE_RESERVED, 1, 1)] + [0] * 3)
+    aborted = m.lane_words(flat_section(1, 1, i_value=2))[:2 * 30] + m.error_pair()
+    cut = m.lane_words(flat_section(1, 1, q_value=3))[:2 * 100]
+    lane_a = (lane(m.ru_config_section(1, 0, 0x100, 0), m.occasion_config_section(1, 3, DEADLINE, 0, 0))
+              + m.error_pair() + m.idle_pair() + reserved + aborted + m.lane_words(flat_section(1, 1, i_value=7))[2:20]
+              + cut + lane(flat_section(1, 1, i_value=1)))
+    parsed = m.parse_lane(lane_a)
+    assert [(section.kind, section.complete) for section in parsed] == [("ru", True), ("occasion", True),
+                                                                        ("data", False), ("data", False),
+                                                                        ("data", True)]
+    packets = m.run_lanes(lane_a, [])
+    assert len(packets) == 1 and packets[0].partial == 1 and packets[0].tuser == 0x11
+    last_i_sample = 56
+    assert m.sample_position(last_i_sample) == 2 * 30 - 1
+    assert ungrouped_subcarrier(packets[0], 0) == (3, 3)
+    assert ungrouped_subcarrier(packets[0], last_i_sample) == (3, 3)
+    assert ungrouped_subcarrier(packets[0], last_i_sample + 1) == (1, 3)
+    last_q_sample = 193
+    assert m.sample_position(last_q_sample) == 2 * 100 - 1
+    assert ungrouped_subcarrier(packets[0], last_q_sample + 1) == (1, 0)
