@@ -22,22 +22,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.9042, "target_ns": 0.9042},
-    {"port": "rxa_clk", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "rxb_clk", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "fab_clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.9042,
+      "target_ns": 0.9042
+    },
+    {
+      "port": "rxa_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "rxb_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rxa_rst_n", "active": "low", "sync": false},
-    {"port": "rxb_rst_n", "active": "low", "sync": false},
-    {"port": "fab_rst_n", "active": "low", "sync": false}
+    {
+      "port": "rxa_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rxb_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "prach_combiner_tb",
-    "files": ["tb/prach_combiner_tb.sv"],
+    "files": [
+      "tb/combiner_model_pkg.sv",
+      "tb/lane_engine.sv",
+      "tb/axi_sink.sv",
+      "tb/passthrough_check.sv",
+      "tb/prach_combiner_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -57,9 +97,22 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/prach_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_repetition", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_repetition",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,367 @@
+// Occasion tracker
+
+module occasion_tracker (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Header requests, lane A first
+  input  logic        request_a,
+  input  logic [2:0]  request_occasion_a,
+  input  logic        request_group_a,
+  input  logic        request_b,
+  input  logic [2:0]  request_occasion_b,
+  input  logic        request_group_b,
+  output logic        grant_a,
+  output logic        grant_b,
+  output logic        grant_admit,
+  output logic        grant_slot,
+  output logic [1:0]  slot_late,
+
+  // Occasion table
+  input  logic [7:0]  armed,
+  input  logic [9:0]  table_expected_a,
+  input  logic [15:0] table_deadline_a,
+  input  logic [3:0]  table_shift_a,
+  input  logic        table_grouped_a,
+  input  logic [9:0]  table_expected_b,
+  input  logic [15:0] table_deadline_b,
+  input  logic [3:0]  table_shift_b,
+  input  logic        table_grouped_b,
+  output logic        consume_enable,
+  output logic [2:0]  consume_address,
+
+  // Completions from bank_align, one per pipe
+  input  logic [1:0]  done_valid,
+  input  logic [1:0]  done_slot,
+  input  logic [1:0]  done_aborted,
+
+  // Drain engine
+  output logic        drain_start,
+  output logic        drain_grouped,
+  output logic        drain_slot,
+  output logic        drain_output,
+  input  logic        drain_busy,
+
+  // Packet metadata, valid with drain_start and drain_output
+  output logic [2:0]  packet_occasion,
+  output logic        packet_late,
+  output logic        packet_partial,
+  output logic        packet_grouped,
+  output logic [1:0]  packet_discards,
+  output logic [3:0]  packet_shift,
+
+  // Slot initialization after reset
+  output logic        init_busy
+);
+
+  // Slot records, a grouped occasion lives in record 0 and holds both slots
+  logic        record_valid     [2];
+  logic [2:0]  record_occasion  [2];
+  logic [9:0]  record_expected  [2];
+  logic [9:0]  record_admitted  [2];
+  logic [9:0]  record_completed [2];
+  logic        record_aborted   [2];
+  logic [5:0]  record_prescale  [2];
+  logic [15:0] record_ticks     [2];
+  logic        record_late      [2];
+  logic [3:0]  record_shift     [2];
+  logic        record_admitting [2];
+  logic        record_grouped;
+
+  logic        grouped_active;
+  logic [1:0]  slot_free;
+  logic [1:0]  admitting;
+
+  assign grouped_active = record_valid[0] && record_grouped;
+  assign slot_free[0]   = !record_valid[0];
+  assign slot_free[1]   = !record_valid[1] && !grouped_active;
+
+  // Admitting is kept as a flag to take the count compare off the decision path
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      admitting[r] = record_admitting[r];
+    end
+  end
+
+  // Gather both lane requests
+  logic        request       [2];
+  logic [2:0]  request_occasion [2];
+  logic        request_group [2];
+  logic        entry_grouped [2];
+
+  assign request[0]          = request_a;
+  assign request[1]          = request_b;
+  assign request_occasion[0] = request_occasion_a;
+  assign request_occasion[1] = request_occasion_b;
+  assign request_group[0]    = request_group_a;
+  assign request_group[1]    = request_group_b;
+  assign entry_grouped[0]    = table_grouped_a;
+  assign entry_grouped[1]    = table_grouped_b;
+
+  // Classify each request against the registered records
+  logic [1:0]  join_match [2];
+  logic        joins      [2];
+  logic        opens      [2];
+  logic        can_open   [2];
+  logic        waits      [2];
+  logic        target     [2];
+  logic        slot_pick  [2];
+  logic        reserve;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int r = 0; r < 2; r++) begin
+        join_match[lane][r] = admitting[r] && record_occasion[r] == request_occasion[lane];
+      end
+      joins[lane] = join_match[lane] != 2'b00;
+      opens[lane] = !joins[lane] && armed[request_occasion[lane]];
+    end
+  end
+
+  // Hold ungrouped opens while a grouped open waits, so that it gets both slots
+  logic [1:0] grouped_waiting;
+
+  assign reserve = (grouped_waiting[0] && request[0]) || (grouped_waiting[1] && request[1]);
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (joins[lane]) begin
+        target[lane]    = !join_match[lane][0];
+        slot_pick[lane] = grouped_active ? request_group[lane] : !join_match[lane][0];
+      end else if (entry_grouped[lane]) begin
+        target[lane]    = 1'b0;
+        slot_pick[lane] = request_group[lane];
+      end else begin
+        target[lane]    = !slot_free[0];
+        slot_pick[lane] = !slot_free[0];
+      end
+      if (entry_grouped[lane]) begin
+        can_open[lane] = slot_free == 2'b11;
+      end else begin
+        can_open[lane] = slot_free != 2'b00 && !reserve;
+      end
+      waits[lane] = opens[lane] && !can_open[lane];
+    end
+  end
+
+  // Decide one header a cycle, lane A first
+  logic decide_a;
+  logic decide_b;
+  logic lane;
+  logic decided;
+  logic admit_now;
+  logic open_now;
+  logic join_now;
+  logic discard_now;
+
+  assign decide_a    = request[0] && !waits[0];
+  assign decide_b    = request[1] && !waits[1] && !decide_a;
+  assign lane        = !decide_a;
+  assign decided     = decide_a || decide_b;
+  assign join_now    = decided && joins[lane];
+  assign open_now    = decided && opens[lane];
+  assign admit_now   = join_now || open_now;
+  assign discard_now = decided && !admit_now;
+
+  assign grant_a     = decide_a;
+  assign grant_b     = decide_b;
+  assign grant_admit = admit_now;
+  assign grant_slot  = slot_pick[lane];
+
+  // Consume the arming at open
+  assign consume_enable  = open_now;
+  assign consume_address = request_occasion[lane];
+
+  logic [9:0]  open_expected;
+  logic [15:0] open_deadline;
+  logic [3:0]  open_shift;
+
+  assign open_expected = lane ? table_expected_b : table_expected_a;
+  assign open_deadline = lane ? table_deadline_b : table_deadline_a;
+  assign open_shift    = lane ? table_shift_b : table_shift_a;
+
+  // Map completions to records
+  logic [1:0] done_record;
+  logic [1:0] done_count [2];
+  logic       done_abort [2];
+
+  always_comb begin
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      done_record[pipe] = done_slot[pipe] && !grouped_active;
+    end
+    for (int r = 0; r < 2; r++) begin
+      done_count[r] = 2'(done_valid[0] && done_record[0] == r[0]) + 2'(done_valid[1] && done_record[1] == r[0]);
+      done_abort[r] = (done_valid[0] && done_aborted[0] && done_record[0] == r[0])
+                   || (done_valid[1] && done_aborted[1] && done_record[1] == r[0]);
+    end
+  end
+
+  // Pick a record for the drain engine
+  logic [1:0] ready;
+  logic       drain_pending;
+  logic       drain_free;
+  logic       init_started;
+  logic       init_now;
+  logic       start_now;
+  logic       pick;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      ready[r] = record_valid[r]
+              && (record_completed[r] == record_expected[r]
+                  || (record_late[r] && record_completed[r] == record_admitted[r]));
+    end
+  end
+
+  assign drain_free = !drain_busy && !drain_pending;
+  assign init_now   = init_busy && !init_started && drain_free;
+  assign start_now  = drain_free && ready != 2'b00;
+  assign pick       = !ready[0];
+
+  // Update slot records
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 2; r++) begin
+      if (!rst_n) begin
+        record_valid[r]     <= 1'b0;
+        record_occasion[r]  <= '0;
+        record_expected[r]  <= '0;
+        record_admitted[r]  <= '0;
+        record_completed[r] <= '0;
+        record_aborted[r]   <= 1'b0;
+        record_prescale[r]  <= '0;
+        record_ticks[r]     <= '0;
+        record_late[r]      <= 1'b0;
+        record_shift[r]     <= '0;
+        record_admitting[r] <= 1'b0;
+      end else if (open_now && target[lane] == r[0]) begin
+        record_valid[r]     <= 1'b1;
+        record_occasion[r]  <= request_occasion[lane];
+        record_expected[r]  <= open_expected;
+        record_admitted[r]  <= 10'd1;
+        record_completed[r] <= '0;
+        record_aborted[r]   <= 1'b0;
+        record_prescale[r]  <= '0;
+        record_ticks[r]     <= open_deadline;
+        record_late[r]      <= open_deadline == '0;
+        record_shift[r]     <= open_shift;
+        record_admitting[r] <= open_expected != 10'd1 && open_deadline != '0;
+      end else begin
+        if (start_now && pick == r[0]) begin
+          record_valid[r] <= 1'b0;
+        end
+        if (join_now && target[lane] == r[0]) begin
+          record_admitted[r]  <= record_admitted[r] + 10'd1;
+          record_admitting[r] <= record_admitted[r] + 10'd1 != record_expected[r];
+        end
+        record_completed[r] <= record_completed[r] + 10'(done_count[r]);
+        if (done_abort[r]) begin
+          record_aborted[r] <= 1'b1;
+        end
+
+        // Count the deadline in 64-cycle ticks from the open
+        if (record_valid[r] && !record_late[r]) begin
+          record_prescale[r] <= record_prescale[r] + 6'd1;
+          if (record_prescale[r] == 6'd63) begin
+            record_ticks[r] <= record_ticks[r] - 16'd1;
+            record_late[r]  <= record_ticks[r] == 16'd1;
+            if (record_ticks[r] == 16'd1) begin
+              record_admitting[r] <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grouped_waiting <= '0;
+    end else begin
+      grouped_waiting[0] <= request[0] && opens[0] && entry_grouped[0] && !decide_a;
+      grouped_waiting[1] <= request[1] && opens[1] && entry_grouped[1] && !decide_b;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_grouped <= 1'b0;
+    end else if (open_now && !target[lane]) begin
+      record_grouped <= entry_grouped[lane];
+    end
+  end
+
+  assign slot_late[0] = record_valid[0] && record_late[0];
+  assign slot_late[1] = grouped_active ? record_late[0] : record_valid[1] && record_late[1];
+
+  // Count discards since the previous packet
+  logic [1:0] discards;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discards <= '0;
+    end else if (start_now) begin
+      discards <= 2'(discard_now);
+    end else if (discard_now && discards != 2'd3) begin
+      discards <= discards + 2'd1;
+    end
+  end
+
+  // Start drains and hand over packet metadata
+  // The record is freed in the cycle of the start. The accumulator raises clearing one cycle later,
+  // still before a section admitted into the freed slot can issue its first sample.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_start     <= 1'b0;
+      drain_grouped   <= 1'b0;
+      drain_slot      <= 1'b0;
+      drain_output    <= 1'b0;
+      packet_occasion <= '0;
+      packet_late     <= 1'b0;
+      packet_partial  <= 1'b0;
+      packet_grouped  <= 1'b0;
+      packet_discards <= '0;
+      packet_shift    <= '0;
+    end else begin
+      drain_start  <= start_now || init_now;
+      drain_output <= start_now;
+      if (init_now) begin
+        drain_grouped <= 1'b1;
+        drain_slot    <= 1'b0;
+      end else if (start_now) begin
+        drain_grouped   <= !pick && record_grouped;
+        drain_slot      <= pick;
+        packet_occasion <= record_occasion[pick];
+        packet_late     <= record_late[pick] && record_completed[pick] != record_expected[pick];
+        packet_partial  <= record_aborted[pick] || record_completed[pick] != record_expected[pick];
+        packet_grouped  <= !pick && record_grouped;
+        packet_discards <= discards;
+        packet_shift    <= record_shift[pick];
+      end
+    end
+  end
+
+  // Wait for the drain engine to take each start
+  // drain_busy rises one cycle after drain_start, so a second start is held until it has been seen.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_pending <= 1'b0;
+    end else if (start_now || init_now) begin
+      drain_pending <= 1'b1;
+    end else if (drain_busy) begin
+      drain_pending <= 1'b0;
+    end
+  end
+
+  // Clear both slots once after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_busy    <= 1'b1;
+      init_started <= 1'b0;
+    end else if (init_now) begin
+      init_started <= 1'b1;
+    end else if (init_started && drain_free) begin
+      init_busy <= 1'b0;
+    end
+  end
+
+endmodule
