@@ -43,10 +43,10 @@ Port               Width  Dir  Clock             Edge        Reset      Meaning
 ``m_axis_tvalid``  1      out  ``core_clk``      north       0          beat valid
 ``m_axis_tready``  1      in   ``core_clk``      north       n/a        beat accepted when high with ``m_axis_tvalid``
 ``m_axis_tdata``   64     out  ``core_clk``      north       not reset  beat data
-``m_axis_tkeep``   8      out  ``core_clk``      north       not reset  byte enables, 0xFF except on the last beat of
+``m_axis_tkeep``   8      out  ``core_clk``      north       0          byte enables, 0xFF except on the last beat of
                                                                         an ungrouped packet
-``m_axis_tlast``   1      out  ``core_clk``      north       not reset  last beat of a packet
-``m_axis_tuser``   8      out  ``core_clk``      north       not reset  packet flags, constant over a packet
+``m_axis_tlast``   1      out  ``core_clk``      north       0          last beat of a packet
+``m_axis_tuser``   8      out  ``core_clk``      north       0          packet flags, constant over a packet
 ``fab_clk``        1      in   clock             west        n/a        pass-through clock, 1.0 GHz
 ``fab_rst_n``      1      in   async             west        n/a        pass-through reset, active low
 ``pt_in_data``     512    in   ``fab_clk``       west        n/a        downlink U-plane data from the west neighbour
@@ -157,7 +157,7 @@ same on every beat of a packet.
 Bits   Field     Meaning
 =====  ========  ============================================================
 [2:0]  occasion  occasion of the packet
-[3]    late      the drain was started by the deadline
+[3]    late      the deadline had passed when the drain started
 [4]    partial   an admitted section was aborted, or fewer than the expected
                  contributions completed
 [5]    grouped   the packet holds both groups of a grouped occasion

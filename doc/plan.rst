@@ -352,8 +352,9 @@ that wait. The engine keeps at most two occasions in progress across both
 lanes (one if it is grouped), so that the sections that free a slot are never
 queued behind a held one.
 
-Each packet carries three flags in ``m_axis_tuser``. Late means the drain was
-started by the deadline. Partial means an admitted section was aborted or the
+Each packet carries three flags in ``m_axis_tuser``. Late means the record's
+deadline had passed when the drain started, which includes a drain whose last
+contribution completed only through the abort of a dead lane's section. Partial means an admitted section was aborted or the
 completed count was below the expected count at drain start. Discards is the
 number of sections discarded since the previous packet's drain started,
 saturating at 3.

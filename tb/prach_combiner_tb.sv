@@ -642,6 +642,23 @@ module prach_combiner_tb;
       parts.push_back(c);
     end
     void'(expect_one(5, 0, 15, "arith saturating occasion 5", parts, 0, 1));
+    wait_packets("arith occasion 5");
+
+    // Occasion 6: sums saturate, then come back into range, so the saturated value shows at the output
+    progress("occasion 6: 264 full-scale sections on lane A, then 160 of the opposite sign");
+    send_occasion(0, 6, 424, 16'hffff, 15, 0);
+    parts.delete();
+    for (int n = 0; n < 424; n++) begin
+      c = make_part(6, 15);
+      if (n < 264)
+        c.constant_content(255, -256, 15);
+      else
+        c.constant_content(-256, 255, 15);
+      s = short_section(6, c, 8, n == 423);
+      push(0, s);
+      parts.push_back(c);
+    end
+    void'(expect_one(6, 0, 15, "arith saturating occasion 6", parts, 0, 1));
     wait_packets("arith");
   endtask
 
@@ -1154,6 +1171,39 @@ module prach_combiner_tb;
         alternative = option;
       end
     wait_packets("same entry");
+
+    // A grouped occasion waits behind an open grouped one, and an ungrouped one on lane A must not overtake it
+    progress("grouped occasion 6 waits behind grouped occasion 5; occasion 7 on lane A must not overtake it");
+    send_occasion(0, 5, 2, 30, 4, 1);
+    send_occasion(0, 6, 2, 16'hffff, 4, 1);
+    send_occasion(0, 7, 1, 16'hffff, 4, 0);
+    wait_idle("grouped behind grouped configuration");
+    start = $realtime;
+    parts.delete();
+    c = make_part(0);
+    void'(send_data(0, 5, c));
+    parts.push_back(c);
+    void'(expect_one(5, 1, 4, "occasions grouped occasion 5 late", parts, 1, 1, 0));
+    parts.delete();
+    c = make_part(1);
+    s = data_section(6, c);
+    s.not_before = start + 300.0;
+    push(1, s);
+    parts.push_back(c);
+    c = make_part(20);
+    void'(send_data(1, 6, c));
+    parts.push_back(c);
+    g = expect_one(6, 1, 4, "occasions grouped occasion 6", parts);
+    parts.delete();
+    c = make_part(3);
+    s = data_section(7, c);
+    s.not_before = start + 1000.0;
+    push(0, s);
+    parts.push_back(c);
+    u3 = expect_one(7, 0, 4, "occasions occasion 7", parts);
+    wait_packets("grouped behind grouped", 30000);
+    if (u3.arrival < g.arrival)
+      fail("occasions: ungrouped occasion 7 overtook the waiting grouped occasion 6");
   endtask
 
   // Lane resets alone, each followed by a stray pair in the first lane cycle after it
