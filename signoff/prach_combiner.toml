@@ -26,3 +26,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by the placement stage; functional mode holds scan_en low"
+
+# one-section occasions, a phase of the workload run that the run itself does not fail on
+[[goal]]
+figure = "bench_cycles_per_repetition_single"
+max = 480

@@ -1,0 +1,161 @@
+# Clock tree
+set corners {ss ff}
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage $build/4_place.odb
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5
+# The platform estimates clock wires at 51 ohm/um, where M5 has 19.
+set_wire_rc -clock -layer M5
+
+# Free the kit's delay cells for hold repair
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+
+# Take the SRAM clock pins off the tree builder
+# The builder puts macros on a tree of their own, which clocks them well ahead
+# of their bank units. Each SRAM is hung on the register tree once it is built.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend srams [list $pin [$pin getNet]]
+    $pin disconnect
+  }
+}
+
+# Take each lane's capture flops off its tree
+# They get a short branch of their own from the pin after the tree is built,
+# so the clock at the capture flops tracks the data from the pins.
+foreach lane {rxa rxb} {
+  set captures($lane) [capture_flops $lane]
+  if {[llength $captures($lane)] != 38} {
+    error "cts: found [llength $captures($lane)] capture flops on lane $lane, expected 38"
+  }
+  foreach flop $captures($lane) {
+    [$flop findITerm CLK] disconnect
+  }
+}
+
+# Build the trees
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -apply_ndr none -repair_clock_nets
+
+# Nets of an ungated tree that drive registers
+proc leaf_nets {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential]} {
+        dict set leaves [$net getName] $net
+      } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $leaves]
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return {}
+}
+
+# Hang each SRAM on the nearest leaf of the ungated core_clk tree
+foreach item $srams {
+  lassign $item pin root
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best NULL
+  set best_distance 1e12
+  foreach leaf [leaf_nets $root] {
+    set location [driver_location $leaf]
+    if {$location eq {}} continue
+    set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "cts: no ungated leaf of [$root getName] for [[$pin getInst] getName]"
+  }
+  $pin connect $best
+  puts [format "cts: %s on %s, driver %.1f um away" [[$pin getInst] getName] [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Give each lane's capture flops a branch of one buffer from the pin
+set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+foreach lane {rxa rxb} {
+  set x 0
+  set y 0
+  foreach flop $captures($lane) {
+    lassign [$flop getLocation] flop_x flop_y
+    incr x $flop_x
+    incr y $flop_y
+  }
+  set count [llength $captures($lane)]
+  set buffer [odb::dbInst_create $block $buffer_master ${lane}_capture_clock_buffer]
+  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$block findBTerm ${lane}_clk] getNet]
+  set branch [odb::dbNet_create $block ${lane}_capture_clock]
+  $branch setSigType CLOCK
+  [$buffer findITerm Y] connect $branch
+  foreach flop $captures($lane) {
+    [$flop findITerm CLK] connect $branch
+  }
+  puts "cts: $count capture flops of lane $lane on ${lane}_capture_clock"
+}
+
+# Legalize the tree
+detailed_placement
+estimate_parasitics -placement
+
+# Time against the built tree
+# The SDC is read again so that port delays count from the mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+puts "cts: before repair"
+report_corners cts_before_repair $reports/5_cts_before_repair_timing.txt
+
+# Repair setup, then hold at both corners
+# The SRAM asks 55 ps of hold with its derate, more than a flop's clock to
+# output at FF, so every SRAM input gets delay cells here.
+repair_timing -setup -repair_tns 30 -max_utilization 70
+repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 30
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build/5_cts.odb
+
+# Report timing at both corners
+estimate_parasitics -placement
+set timing $reports/5_cts_timing.txt
+report_corners cts $timing
+puts "cts: [vt_share]"
+sta::redirect_file_begin $reports/5_cts_area.txt
+report_design_area
+sta::redirect_file_end
+puts "cts: [string trim [read [open $reports/5_cts_area.txt]]]"

@@ -1,0 +1,84 @@
+# Placement
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage $build/3_pdn.odb
+
+# Place globally, driven by timing and routability
+# Routability stops at a congestion estimate of 1.05. A first run held 1.02
+# to 1.03 through 12 rounds of inflation that added under 0.1% of area, so
+# the crowded tiles hold almost no movable cells and more rounds gain nothing.
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 1.05 \
+  -density 0.60 -pad_left 1 -pad_right 1
+
+# Stitch the scan chains by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Stop on an unconstrained endpoint or a broken constraint
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set problems [string trim [sta::redirect_string_end]]
+if {$problems ne ""} {
+  puts $problems
+  error "place: constraints are incomplete"
+}
+
+# Buffer the ports
+buffer_ports -inputs -outputs
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+report_worst_slack -max -digits 1
+
+# Repair setup at the slow corner
+# Drivers are upsized first, flops included, then paths are rebuffered and
+# swapped to SLVT where sizing is not enough.
+repair_timing -setup -repair_tns 30 -max_utilization 70
+report_worst_slack -max -digits 1
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build/4_place.odb
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+set timing $reports/4_place_timing.txt
+report_tns > $timing
+report_wns >> $timing
+report_worst_slack -max >> $timing
+report_checks -path_delay max -path_group core_clk -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -digits 1 >> $timing
+report_checks -path_delay max -path_group core_clk -group_path_count 100000 -endpoint_path_count 1 \
+  -format end > $reports/4_place_core_endpoints.txt
+close [open $reports/4_place_other_clocks.txt w]
+foreach clock {rxa_clk rxb_clk fab_clk} {
+  report_checks -path_delay max -path_group $clock -group_path_count 3 -endpoint_path_count 1 \
+    -digits 1 >> $reports/4_place_other_clocks.txt
+}
+
+# Sum the negative slack of core_clk endpoints
+set core_tns 0.0
+set core_wns ""
+set handle [open $reports/4_place_core_endpoints.txt]
+while {[gets $handle line] >= 0} {
+  if {[regexp {\s(-?[0-9.]+)\s+\((VIOLATED|MET)\)\s*$} $line -> slack]} {
+    if {$core_wns eq "" || $slack < $core_wns} {
+      set core_wns $slack
+    }
+    if {$slack < 0} {
+      set core_tns [expr {$core_tns + $slack}]
+    }
+  }
+}
+close $handle
+puts [format "place: core_clk setup WNS %s ps, TNS %.1f ps" $core_wns $core_tns]
+puts "place: [vt_share]"
+
+# Report area and utilization
+sta::redirect_file_begin $reports/4_place_area.txt
+report_design_area
+sta::redirect_file_end
+puts "place: [string trim [read [open $reports/4_place_area.txt]]]"

@@ -1,0 +1,3 @@
+# Placed DEF for the layout picture
+read_db $::env(BUILD)/4_place.odb
+write_def $::env(BUILD)/4_place.def

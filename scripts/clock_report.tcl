@@ -1,0 +1,151 @@
+# Clock tree report
+set corners {ss ff}
+set clock_tree_built 1
+source flow/common.tcl
+
+set odb $build/5_cts.odb
+if {[info exists ::env(CLOCK_ODB)]} {
+  set odb $::env(CLOCK_ODB)
+}
+if {![file exists $odb]} {
+  puts "clock_report: FAIL, $odb is missing"
+  exit 1
+}
+puts "clock_report: reading $odb"
+load_stage $odb
+
+# Read extracted parasitics where they exist, else estimate from placement
+if {[info exists ::env(CLOCK_SPEF)]} {
+  foreach corner $corners {
+    read_spef -corner $corner [string map [list CORNER $corner] $::env(CLOCK_SPEF)]
+  }
+  set source "extracted parasitics"
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set source "placement estimate"
+}
+set report $reports/clock_report.txt
+set handle [open $report w]
+proc note {line} {
+  puts "clock_report: $line"
+  puts $::handle $line
+}
+note "[file tail $odb], $source"
+
+# Latency of a register clock pin, from the path that it launches
+proc clock_latency {pin corner edge_time} {
+  set paths [find_timing_paths -from $pin -path_delay max -corner $corner]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  set first [lindex [get_property [lindex $paths 0] points] 0]
+  return [expr {[get_property $first arrival] - $edge_time}]
+}
+
+# Delay from a lane pin to the D pin of its capture flop
+proc data_delay {port pin corner} {
+  set paths [find_timing_paths -from $port -to $pin -path_delay max -corner $corner]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  set points [get_property [lindex $paths 0] points]
+  return [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+}
+
+# Lane pin that drives a capture flop through buffers
+proc source_port {flop} {
+  set net [[$flop findITerm D] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB\d)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Spread of a list of values
+proc spread {values} {
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+# Measure core_clk skew and insertion at every register and SRAM
+# Clock gates are no sinks of the tree and are left out.
+set failures 0
+set sinks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+  set clock_pin [expr {[$master isBlock] ? "clk" : "CLK"}]
+  set clocks [get_property [get_pins "[$inst getName]/$clock_pin"] clocks]
+  if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "core_clk"} {
+    lappend sinks [get_pins "[$inst getName]/$clock_pin"]
+  }
+}
+note "core_clk: [llength $sinks] register and SRAM clock pins"
+foreach corner $corners {
+  set latencies {}
+  foreach pin $sinks {
+    set latency [clock_latency $pin $corner 0.0]
+    if {$latency ne ""} {
+      lappend latencies $latency
+    }
+  }
+  if {[llength $latencies] < [llength $sinks] * 0.9} {
+    note "core_clk $corner: only [llength $latencies] of [llength $sinks] pins launch a path"
+    incr failures
+    continue
+  }
+  set skew [spread $latencies]
+  set insertion [tcl::mathfunc::max {*}$latencies]
+  note [format "core_clk %s: skew %.1f ps (target 80), insertion %.1f ps (target 350), min %.1f ps" \
+    $corner $skew $insertion [tcl::mathfunc::min {*}$latencies]]
+}
+
+# Measure each lane at its capture flops
+foreach lane {rxa rxb} {
+  set flops [capture_flops $lane]
+  foreach corner $corners {
+    set latencies {}
+    set delays {}
+    foreach flop $flops {
+      set name [$flop getName]
+      set edge_time [expr {[string match SDFL* [[$flop getMaster] getName]] ? 1000.0 : 0.0}]
+      lappend latencies [clock_latency [get_pins $name/CLK] $corner $edge_time]
+      set port [source_port $flop]
+      if {$port eq ""} {
+        note "$lane $corner: no lane pin found for $name"
+        incr failures
+        continue
+      }
+      set delay [data_delay [get_ports $port] [get_pins $name/D] $corner]
+      if {$delay ne ""} {
+        lappend delays $delay
+      }
+    }
+    if {[llength $delays] != [llength $flops]} {
+      note "$lane $corner: [llength $delays] of [llength $flops] pin-to-flop paths found"
+      incr failures
+      continue
+    }
+    note [format "%s %s: %d capture flops, insertion %.1f ps (target 120), arrival spread %.1f ps (target 20), data delay spread %.1f ps (target 30), data delay %.1f to %.1f ps" \
+      $lane $corner [llength $flops] [tcl::mathfunc::max {*}$latencies] [spread $latencies] [spread $delays] \
+      [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays]]
+  }
+}
+close $handle
+if {$failures} {
+  puts "clock_report: FAIL, $failures measurements could not be made"
+  exit 1
+}
+puts "clock_report: wrote $report"
