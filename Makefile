@@ -1,6 +1,7 @@
 # prach_combiner build
 
 SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
 BUILD ?= build/prach_combiner
 CONFIG := signoff/prach_combiner.toml
 NUM_CORES ?= 4
@@ -24,9 +25,9 @@ check-generated:
 	$(PYTHON) scripts/gen_cases.py
 	git diff --exit-code -- rtl/sine_table.sv tests/cases
 
-# bench, design and lock in sign-off
+# bench, coverage and mutants in sign-off
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # constraints and taps on the placed database
 early: $(BUILD)/4_place.odb
@@ -34,9 +35,9 @@ early: $(BUILD)/4_place.odb
 
 # floorplan and scan targets on the placed database
 check-floorplan: $(BUILD)/4_place.odb
-	openroad -exit -no_init scripts/check_floorplan.tcl
+	openroad -no_init -exit scripts/check_floorplan.tcl
 
-ci: check-generated model bench place early check-floorplan
+ci: check-generated model bench place early check-floorplan scan-check
 
 clean:
 	rm -rf $(BUILD) build/signoff
