@@ -9,7 +9,7 @@ PYTHON ?= python3
 
 export NUM_CORES
 
-.PHONY: all ci model bench check-generated early check-floorplan signoff clean
+.PHONY: all ci model bench check-generated early check-floorplan picture signoff clean
 
 all: place
 
@@ -41,3 +41,9 @@ ci: check-generated model bench place early check-floorplan scan-check
 
 clean:
 	rm -rf $(BUILD) build/signoff
+
+# layout picture of a checkpoint, cells coloured by unit
+PICTURE_ODB ?= $(BUILD)/4_place.odb
+picture: $(PICTURE_ODB)
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_CELLS=$(BUILD)/reports/cells.txt openroad -no_init -exit scripts/dump_cells.tcl
+	$(PYTHON) scripts/layout_picture.py $(BUILD)/reports/cells.txt $(BUILD)/reports/layout.png

@@ -219,8 +219,8 @@ free, the table says so.
        stays armed with the new values for the next use. A write after the
        open arms the next use and is never cancelled by the drain.
    * - Both lanes open the same occasion
-     - In the same cycle, lane A opens it and lane B joins it in the next
-       cycle. One cycle apart, the later header joins it. The occasion never
+     - In the same cycle, lane A opens it and lane B joins it two cycles
+       later. One cycle apart, the later header joins it. The occasion never
        holds two slots.
    * - A section arrives after its occasion's drain started
      - The straggler is discarded whole and counted in the next packet's
@@ -245,5 +245,9 @@ free, the table says so.
        Pipe 1's update of the word that pipe 0 updated one cycle earlier uses
        pipe 0's result.
    * - Both parsers ask the tracker in one cycle
-     - Lane A's request is decided first, and lane B's in the next cycle, with
+     - Lane A's request is decided first, and lane B's two cycles later, with
        lane A's decision already in place.
+   * - Both parsers read the RU table in one cycle
+     - The table has one read port. Lane A reads first and lane B in the next
+       cycle. A write in the cycle of lane B's read is not seen by its
+       section.

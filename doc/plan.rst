@@ -306,9 +306,11 @@ grouped flag, shift, expected, admitted and completed counts, the aborted
 flag, the deadline counter and the late flag. A grouped occasion uses one
 record and keeps both slots busy.
 
-The tracker takes one header request a cycle, lane A first when both ask. Its
-state is registered, and a request in the next cycle sees the previous
-decision. For a PRACH data header of occasion o from an RU with group bit r:
+The tracker decides one header request every two cycles, lane A first when
+both ask. It registers the request and the table entry in the first cycle and
+decides in the second, so a later request always sees the previous decision.
+After a request has waited, the other lane's request is taken first, so a
+waiting open never blocks the join that would free its slot. For a PRACH data header of occasion o from an RU with group bit r:
 
 1. If o is open in a record that is still admitting (admitted below expected
    and not late), the section is admitted. Its slot is the record's slot, or
@@ -316,8 +318,8 @@ decision. For a PRACH data header of occasion o from an RU with group bit r:
 2. Otherwise, if entry o is armed, the occasion opens in a free slot (both
    slots if grouped). The record copies the entry, the entry's arming is
    consumed in that cycle, the deadline starts, and the section is admitted
-   as the first. If no slot is free, the parser holds its lane and asks again
-   in every cycle.
+   as the first. If no slot is free, the parser holds its lane, and its request
+   is decided again every two cycles.
 3. Otherwise the whole section is discarded and counted.
 
 A slot is free for an open when it holds no open record. A slot whose drain

@@ -22,24 +22,22 @@ module occasion_table (
   input  logic        consume_enable,
   input  logic [2:0]  consume_address,
 
-  // Read ports, one per header request
+  // Flags of every entry
   output logic [7:0]  armed,
-  input  logic [2:0]  read_address_a,
-  output logic [9:0]  read_expected_a,
-  output logic [15:0] read_deadline_a,
-  output logic [3:0]  read_shift_a,
-  output logic        read_grouped_a,
-  input  logic [2:0]  read_address_b,
-  output logic [9:0]  read_expected_b,
-  output logic [15:0] read_deadline_b,
-  output logic [3:0]  read_shift_b,
-  output logic        read_grouped_b
+  output logic [7:0]  grouped,
+
+  // Registered read of the tracker's header lookup
+  input  logic [2:0]  read_address,
+  output logic        read_armed,
+  output logic [9:0]  read_expected,
+  output logic [15:0] read_deadline,
+  output logic [3:0]  read_shift,
+  output logic        read_grouped
 );
 
   logic [9:0]  expected [8];
   logic [15:0] deadline [8];
   logic [3:0]  shift    [8];
-  logic        grouped  [8];
 
   // Write entries and consume arming
   always_ff @(posedge clk) begin
@@ -68,14 +66,46 @@ module occasion_table (
     end
   end
 
-  // Read entries
-  assign read_expected_a = expected[read_address_a];
-  assign read_deadline_a = deadline[read_address_a];
-  assign read_shift_a    = shift[read_address_a];
-  assign read_grouped_a  = grouped[read_address_a];
-  assign read_expected_b = expected[read_address_b];
-  assign read_deadline_b = deadline[read_address_b];
-  assign read_shift_b    = shift[read_address_b];
-  assign read_grouped_b  = grouped[read_address_b];
+  // Read the entry as it stands in the next cycle
+  // A write or consume in the lookup cycle is passed on, so that the tracker decides in the next
+  // cycle on exactly the values that the entry then holds.
+  logic read_hit_a;
+  logic read_hit_b;
+  logic read_hit_consume;
+
+  assign read_hit_a       = write_enable_a && write_address_a == read_address;
+  assign read_hit_b       = write_enable_b && write_address_b == read_address;
+  assign read_hit_consume = consume_enable && consume_address == read_address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_armed <= 1'b0;
+    end else if (read_hit_a) begin
+      read_armed <= write_expected_a != '0;
+    end else if (read_hit_b) begin
+      read_armed <= write_expected_b != '0;
+    end else begin
+      read_armed <= armed[read_address] && !read_hit_consume;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_hit_a) begin
+      read_expected <= write_expected_a;
+      read_deadline <= write_deadline_a;
+      read_shift    <= write_shift_a;
+      read_grouped  <= write_grouped_a;
+    end else if (read_hit_b) begin
+      read_expected <= write_expected_b;
+      read_deadline <= write_deadline_b;
+      read_shift    <= write_shift_b;
+      read_grouped  <= write_grouped_b;
+    end else begin
+      read_expected <= expected[read_address];
+      read_deadline <= deadline[read_address];
+      read_shift    <= shift[read_address];
+      read_grouped  <= grouped[read_address];
+    end
+  end
 
 endmodule

@@ -17,16 +17,15 @@ module occasion_tracker (
   output logic        grant_slot,
   output logic [1:0]  slot_late,
 
-  // Occasion table
+  // Occasion table, the read is registered in the table
   input  logic [7:0]  armed,
-  input  logic [9:0]  table_expected_a,
-  input  logic [15:0] table_deadline_a,
-  input  logic [3:0]  table_shift_a,
-  input  logic        table_grouped_a,
-  input  logic [9:0]  table_expected_b,
-  input  logic [15:0] table_deadline_b,
-  input  logic [3:0]  table_shift_b,
-  input  logic        table_grouped_b,
+  input  logic [7:0]  grouped,
+  output logic [2:0]  table_address,
+  input  logic        table_armed,
+  input  logic [9:0]  table_expected,
+  input  logic [15:0] table_deadline,
+  input  logic [3:0]  table_shift,
+  input  logic        table_grouped,
   output logic        consume_enable,
   output logic [2:0]  consume_address,
 
@@ -70,24 +69,15 @@ module occasion_tracker (
 
   logic        grouped_active;
   logic [1:0]  slot_free;
-  logic [1:0]  admitting;
 
   assign grouped_active = record_valid[0] && record_grouped;
   assign slot_free[0]   = !record_valid[0];
   assign slot_free[1]   = !record_valid[1] && !grouped_active;
 
-  // Admitting is kept as a flag to take the count compare off the decision path
-  always_comb begin
-    for (int r = 0; r < 2; r++) begin
-      admitting[r] = record_admitting[r];
-    end
-  end
-
   // Gather both lane requests
-  logic        request       [2];
+  logic        request          [2];
   logic [2:0]  request_occasion [2];
-  logic        request_group [2];
-  logic        entry_grouped [2];
+  logic        request_group    [2];
 
   assign request[0]          = request_a;
   assign request[1]          = request_b;
@@ -95,90 +85,135 @@ module occasion_tracker (
   assign request_occasion[1] = request_occasion_b;
   assign request_group[0]    = request_group_a;
   assign request_group[1]    = request_group_b;
-  assign entry_grouped[0]    = table_grouped_a;
-  assign entry_grouped[1]    = table_grouped_b;
 
-  // Classify each request against the registered records
-  logic [1:0]  join_match [2];
-  logic        joins      [2];
-  logic        opens      [2];
-  logic        can_open   [2];
-  logic        waits      [2];
-  logic        target     [2];
-  logic        slot_pick  [2];
-  logic        reserve;
+  // Look up one request, lane A first
+  // A header takes two cycles: the lookup registers the request, its occasion match and the table
+  // entry, and the decision follows in the next cycle. After a wait the other lane is looked up
+  // first, so that a join that frees a slot is never held behind an open that waits for one.
+  logic        deciding;
+  logic        prefer_b;
+  logic        select;
+  logic        look_lane;
+  logic [2:0]  look_occasion;
+  logic        look_group;
+  logic [1:0]  look_match;
 
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      for (int r = 0; r < 2; r++) begin
-        join_match[lane][r] = admitting[r] && record_occasion[r] == request_occasion[lane];
-      end
-      joins[lane] = join_match[lane] != 2'b00;
-      opens[lane] = !joins[lane] && armed[request_occasion[lane]];
+  assign select        = request[1] && (!request[0] || prefer_b);
+  assign table_address = request_occasion[select];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deciding <= 1'b0;
+    end else begin
+      deciding <= !deciding && (request[0] || request[1]);
     end
   end
 
-  // Hold ungrouped opens while a grouped open waits, so that it gets both slots
-  logic [1:0] grouped_waiting;
+  always_ff @(posedge clk) begin
+    if (!deciding) begin
+      look_lane     <= select;
+      look_occasion <= request_occasion[select];
+      look_group    <= request_group[select];
+      for (int r = 0; r < 2; r++) begin
+        look_match[r] <= record_occasion[r] == request_occasion[select];
+      end
+    end
+  end
 
+  // Classify the looked-up request against the current records
+  // A record only stops admitting between lookup and decision, so the registered match is
+  // qualified with the current flag. Records open only at decisions.
+  logic [1:0]  join_match;
+  logic        joins;
+  logic        opens;
+  logic        can_open;
+  logic        waits;
+  logic        target;
+  logic        slot_pick;
+  logic        reserve;
+  logic [1:0]  grouped_waiting;
+
+  assign join_match[0] = look_match[0] && record_admitting[0];
+  assign join_match[1] = look_match[1] && record_admitting[1];
+  assign joins         = join_match != 2'b00;
+  assign opens         = !joins && table_armed;
+
+  // Hold ungrouped opens while a grouped open waits, so that it gets both slots
   assign reserve = (grouped_waiting[0] && request[0]) || (grouped_waiting[1] && request[1]);
 
   always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      if (joins[lane]) begin
-        target[lane]    = !join_match[lane][0];
-        slot_pick[lane] = grouped_active ? request_group[lane] : !join_match[lane][0];
-      end else if (entry_grouped[lane]) begin
-        target[lane]    = 1'b0;
-        slot_pick[lane] = request_group[lane];
-      end else begin
-        target[lane]    = !slot_free[0];
-        slot_pick[lane] = !slot_free[0];
-      end
-      if (entry_grouped[lane]) begin
-        can_open[lane] = slot_free == 2'b11;
-      end else begin
-        can_open[lane] = slot_free != 2'b00 && !reserve;
-      end
-      waits[lane] = opens[lane] && !can_open[lane];
+    if (joins) begin
+      target    = !join_match[0];
+      slot_pick = grouped_active ? look_group : !join_match[0];
+    end else if (table_grouped) begin
+      target    = 1'b0;
+      slot_pick = look_group;
+    end else begin
+      target    = !slot_free[0];
+      slot_pick = !slot_free[0];
     end
+    if (table_grouped) begin
+      can_open = slot_free == 2'b11;
+    end else begin
+      can_open = slot_free != 2'b00 && !reserve;
+    end
+    waits = opens && !can_open;
   end
 
-  // Decide one header a cycle, lane A first
-  logic decide_a;
-  logic decide_b;
-  logic lane;
+  // Decide the looked-up request
+  // The request is checked again in the decision cycle, because a flush withdraws it.
   logic decided;
   logic admit_now;
   logic open_now;
   logic join_now;
   logic discard_now;
 
-  assign decide_a    = request[0] && !waits[0];
-  assign decide_b    = request[1] && !waits[1] && !decide_a;
-  assign lane        = !decide_a;
-  assign decided     = decide_a || decide_b;
-  assign join_now    = decided && joins[lane];
-  assign open_now    = decided && opens[lane];
+  assign decided     = deciding && request[look_lane] && !waits;
+  assign join_now    = decided && joins;
+  assign open_now    = decided && opens;
   assign admit_now   = join_now || open_now;
   assign discard_now = decided && !admit_now;
 
-  assign grant_a     = decide_a;
-  assign grant_b     = decide_b;
+  assign grant_a     = decided && !look_lane;
+  assign grant_b     = decided && look_lane;
   assign grant_admit = admit_now;
-  assign grant_slot  = slot_pick[lane];
+  assign grant_slot  = slot_pick;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefer_b <= 1'b0;
+    end else if (deciding) begin
+      prefer_b <= !look_lane && waits;
+    end
+  end
 
   // Consume the arming at open
   assign consume_enable  = open_now;
-  assign consume_address = request_occasion[lane];
+  assign consume_address = look_occasion;
 
-  logic [9:0]  open_expected;
-  logic [15:0] open_deadline;
-  logic [3:0]  open_shift;
+  // Track grouped opens that wait
+  // The lane that is not decided is classified on the current state, as a header of its own would be.
+  logic other_lane;
+  logic other_joins;
+  logic other_grouped_open;
 
-  assign open_expected = lane ? table_expected_b : table_expected_a;
-  assign open_deadline = lane ? table_deadline_b : table_deadline_a;
-  assign open_shift    = lane ? table_shift_b : table_shift_a;
+  assign other_lane  = !look_lane;
+  assign other_joins = (record_admitting[0] && record_occasion[0] == request_occasion[other_lane])
+                    || (record_admitting[1] && record_occasion[1] == request_occasion[other_lane]);
+  assign other_grouped_open = !other_joins && armed[request_occasion[other_lane]]
+                           && grouped[request_occasion[other_lane]];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (!rst_n || !request[l]) begin
+        grouped_waiting[l] <= 1'b0;
+      end else if (deciding && look_lane == l[0]) begin
+        grouped_waiting[l] <= waits && table_grouped;
+      end else if (deciding) begin
+        grouped_waiting[l] <= other_grouped_open;
+      end
+    end
+  end
 
   // Map completions to records
   logic [1:0] done_record;
@@ -233,23 +268,23 @@ module occasion_tracker (
         record_late[r]      <= 1'b0;
         record_shift[r]     <= '0;
         record_admitting[r] <= 1'b0;
-      end else if (open_now && target[lane] == r[0]) begin
+      end else if (open_now && target == r[0]) begin
         record_valid[r]     <= 1'b1;
-        record_occasion[r]  <= request_occasion[lane];
-        record_expected[r]  <= open_expected;
+        record_occasion[r]  <= look_occasion;
+        record_expected[r]  <= table_expected;
         record_admitted[r]  <= 10'd1;
         record_completed[r] <= '0;
         record_aborted[r]   <= 1'b0;
         record_prescale[r]  <= '0;
-        record_ticks[r]     <= open_deadline;
-        record_late[r]      <= open_deadline == '0;
-        record_shift[r]     <= open_shift;
-        record_admitting[r] <= open_expected != 10'd1 && open_deadline != '0;
+        record_ticks[r]     <= table_deadline;
+        record_late[r]      <= table_deadline == '0;
+        record_shift[r]     <= table_shift;
+        record_admitting[r] <= table_expected != 10'd1 && table_deadline != '0;
       end else begin
         if (start_now && pick == r[0]) begin
           record_valid[r] <= 1'b0;
         end
-        if (join_now && target[lane] == r[0]) begin
+        if (join_now && target == r[0]) begin
           record_admitted[r]  <= record_admitted[r] + 10'd1;
           record_admitting[r] <= record_admitted[r] + 10'd1 != record_expected[r];
         end
@@ -275,18 +310,9 @@ module occasion_tracker (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grouped_waiting <= '0;
-    end else begin
-      grouped_waiting[0] <= request[0] && opens[0] && entry_grouped[0] && !decide_a;
-      grouped_waiting[1] <= request[1] && opens[1] && entry_grouped[1] && !decide_b;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
       record_grouped <= 1'b0;
-    end else if (open_now && !target[lane]) begin
-      record_grouped <= entry_grouped[lane];
+    end else if (open_now && !target) begin
+      record_grouped <= table_grouped;
     end
   end
 
@@ -331,7 +357,7 @@ module occasion_tracker (
         drain_grouped   <= !pick && record_grouped;
         drain_slot      <= pick;
         packet_occasion <= record_occasion[pick];
-        packet_late     <= record_late[pick] && record_completed[pick] != record_expected[pick];
+        packet_late     <= record_late[pick];
         packet_partial  <= record_aborted[pick] || record_completed[pick] != record_expected[pick];
         packet_grouped  <= !pick && record_grouped;
         packet_discards <= discards;

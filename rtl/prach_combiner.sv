@@ -132,10 +132,12 @@ module prach_combiner #(
   );
 
   // Section parsers, lane A feeds pipe 0 and lane B pipe 1
+  logic [1:0]       ru_read_request;
   logic [4:0]       ru_read_address [2];
-  logic [15:0]      ru_read_step    [2];
-  logic [15:0]      ru_read_gain    [2];
-  logic             ru_read_group   [2];
+  logic [1:0]       ru_read_grant;
+  logic [15:0]      ru_read_step;
+  logic [15:0]      ru_read_gain;
+  logic             ru_read_group;
   logic             ru_write_enable [2];
   logic [4:0]       ru_write_address [2];
   logic [15:0]      ru_write_step   [2];
@@ -179,10 +181,12 @@ module prach_combiner #(
       .fifo_empty              (fifo_empty[lane]),
       .lane_flush              (lane_flush[lane]),
       .pop                     (pop[lane]),
+      .ru_read_request         (ru_read_request[lane]),
       .ru_read_address         (ru_read_address[lane]),
-      .ru_read_step            (ru_read_step[lane]),
-      .ru_read_gain            (ru_read_gain[lane]),
-      .ru_read_group           (ru_read_group[lane]),
+      .ru_read_grant           (ru_read_grant[lane]),
+      .ru_read_step            (ru_read_step),
+      .ru_read_gain            (ru_read_gain),
+      .ru_read_group           (ru_read_group),
       .ru_write_enable         (ru_write_enable[lane]),
       .ru_write_address        (ru_write_address[lane]),
       .ru_write_step           (ru_write_step[lane]),
@@ -220,10 +224,13 @@ module prach_combiner #(
 
   // Configuration tables
   logic [7:0]  armed;
-  logic [9:0]  table_expected [2];
-  logic [15:0] table_deadline [2];
-  logic [3:0]  table_shift    [2];
-  logic        table_grouped  [2];
+  logic [7:0]  grouped;
+  logic [2:0]  table_address;
+  logic        table_armed;
+  logic [9:0]  table_expected;
+  logic [15:0] table_deadline;
+  logic [3:0]  table_shift;
+  logic        table_grouped;
   logic        consume_enable;
   logic [2:0]  consume_address;
 
@@ -240,14 +247,15 @@ module prach_combiner #(
     .write_step_b    (ru_write_step[1]),
     .write_gain_b    (ru_write_gain[1]),
     .write_group_b   (ru_write_group[1]),
+    .read_request_a  (ru_read_request[0]),
     .read_address_a  (ru_read_address[0]),
-    .read_step_a     (ru_read_step[0]),
-    .read_gain_a     (ru_read_gain[0]),
-    .read_group_a    (ru_read_group[0]),
+    .read_grant_a    (ru_read_grant[0]),
+    .read_request_b  (ru_read_request[1]),
     .read_address_b  (ru_read_address[1]),
-    .read_step_b     (ru_read_step[1]),
-    .read_gain_b     (ru_read_gain[1]),
-    .read_group_b    (ru_read_group[1])
+    .read_grant_b    (ru_read_grant[1]),
+    .read_step       (ru_read_step),
+    .read_gain       (ru_read_gain),
+    .read_group      (ru_read_group)
   );
 
   occasion_table u_occasion_table (
@@ -268,16 +276,13 @@ module prach_combiner #(
     .consume_enable   (consume_enable),
     .consume_address  (consume_address),
     .armed            (armed),
-    .read_address_a   (header_occasion[0]),
-    .read_expected_a  (table_expected[0]),
-    .read_deadline_a  (table_deadline[0]),
-    .read_shift_a     (table_shift[0]),
-    .read_grouped_a   (table_grouped[0]),
-    .read_address_b   (header_occasion[1]),
-    .read_expected_b  (table_expected[1]),
-    .read_deadline_b  (table_deadline[1]),
-    .read_shift_b     (table_shift[1]),
-    .read_grouped_b   (table_grouped[1])
+    .grouped          (grouped),
+    .read_address     (table_address),
+    .read_armed       (table_armed),
+    .read_expected    (table_expected),
+    .read_deadline    (table_deadline),
+    .read_shift       (table_shift),
+    .read_grouped     (table_grouped)
   );
 
   // Rotate pipes and bank alignment queues
@@ -380,14 +385,13 @@ module prach_combiner #(
     .grant_slot         (header_slot),
     .slot_late          (slot_late),
     .armed              (armed),
-    .table_expected_a   (table_expected[0]),
-    .table_deadline_a   (table_deadline[0]),
-    .table_shift_a      (table_shift[0]),
-    .table_grouped_a    (table_grouped[0]),
-    .table_expected_b   (table_expected[1]),
-    .table_deadline_b   (table_deadline[1]),
-    .table_shift_b      (table_shift[1]),
-    .table_grouped_b    (table_grouped[1]),
+    .grouped            (grouped),
+    .table_address      (table_address),
+    .table_armed        (table_armed),
+    .table_expected     (table_expected),
+    .table_deadline     (table_deadline),
+    .table_shift        (table_shift),
+    .table_grouped      (table_grouped),
     .consume_enable     (consume_enable),
     .consume_address    (consume_address),
     .done_valid         (done_valid),

@@ -16,15 +16,16 @@ module ru_table (
   input  logic [15:0] write_gain_b,
   input  logic        write_group_b,
 
-  // Read ports
+  // Shared read port, lane A first on a same-cycle request
+  input  logic        read_request_a,
   input  logic [4:0]  read_address_a,
-  output logic [15:0] read_step_a,
-  output logic [15:0] read_gain_a,
-  output logic        read_group_a,
+  output logic        read_grant_a,
+  input  logic        read_request_b,
   input  logic [4:0]  read_address_b,
-  output logic [15:0] read_step_b,
-  output logic [15:0] read_gain_b,
-  output logic        read_group_b
+  output logic        read_grant_b,
+  output logic [15:0] read_step,
+  output logic [15:0] read_gain,
+  output logic        read_group
 );
 
   logic [15:0] step  [32];
@@ -50,12 +51,14 @@ module ru_table (
     end
   end
 
-  // Read entries
-  assign read_step_a  = step[read_address_a];
-  assign read_gain_a  = gain[read_address_a];
-  assign read_group_a = group[read_address_a];
-  assign read_step_b  = step[read_address_b];
-  assign read_gain_b  = gain[read_address_b];
-  assign read_group_b = group[read_address_b];
+  // Read one entry a cycle
+  logic [4:0] read_address;
+
+  assign read_grant_a = read_request_a;
+  assign read_grant_b = read_request_b && !read_request_a;
+  assign read_address = read_request_a ? read_address_a : read_address_b;
+  assign read_step    = step[read_address];
+  assign read_gain    = gain[read_address];
+  assign read_group   = group[read_address];
 
 endmodule

@@ -11,8 +11,10 @@ module section_parser (
   input  logic        lane_flush,
   output logic        pop,
 
-  // RU table
+  // RU table, one read port shared by both parsers
+  output logic        ru_read_request,
   output logic [4:0]  ru_read_address,
+  input  logic        ru_read_grant,
   input  logic [15:0] ru_read_step,
   input  logic [15:0] ru_read_gain,
   input  logic        ru_read_group,
@@ -158,7 +160,9 @@ module section_parser (
         end
 
         LOOKUP: begin
-          state_next = REQUEST;
+          if (ru_read_grant) begin
+            state_next = REQUEST;
+          end
         end
 
         REQUEST: begin
@@ -247,6 +251,7 @@ module section_parser (
 
   // Request the header decision
   // The request is dropped during a flush so that no section is admitted after the parser has left it.
+  assign ru_read_request = state == LOOKUP;
   assign ru_read_address = section_ru;
   assign header_request  = state == REQUEST && !lane_flush;
   assign header_occasion = section_occasion;
@@ -270,7 +275,7 @@ module section_parser (
     if (load_header || load_exponent) begin
       held_word <= exponent_source;
     end
-    if (state == LOOKUP) begin
+    if (state == LOOKUP && ru_read_grant) begin
       section_step  <= ru_read_step;
       section_gain  <= ru_read_gain;
       section_group <= ru_read_group;
@@ -311,14 +316,16 @@ module section_parser (
     end
   end
 
-  // Count empty cycles of a late section
+  // Count consecutive empty cycles of the FIFO
+  // The count runs before the deadline too, so that a lane that went quiet early is aborted at the
+  // deadline and not 256 cycles after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       empty_count <= '0;
-    end else if (state == DATA && fifo_empty && slot_late[section_slot]) begin
-      empty_count <= empty_count + 8'd1;
-    end else begin
+    end else if (!fifo_empty) begin
       empty_count <= '0;
+    end else if (empty_count != 8'd255) begin
+      empty_count <= empty_count + 8'd1;
     end
   end
 
