@@ -77,11 +77,14 @@ set chains {
 }
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -max [expr {0.45 * $core_period}] [get_ports scan_en]
+# The lane chains begin at a falling-edge capture flop, so their scan inputs
+# count from the falling edge of the lane clock.
 foreach {clock period bits} $chains {
   set outside [at_mean_arrival $clock]
+  set launch [expr {$clock in {rxa_clk rxb_clk} ? "-clock_fall" : ""}]
   foreach bit $bits {
-    set_input_delay {*}$outside -min 0 [get_ports "scan_in[$bit]"]
-    set_input_delay {*}$outside -max [expr {0.45 * $period}] [get_ports "scan_in[$bit]"]
+    set_input_delay {*}$outside {*}$launch -min 0 [get_ports "scan_in[$bit]"]
+    set_input_delay {*}$outside {*}$launch -max [expr {0.45 * $period}] [get_ports "scan_in[$bit]"]
     set_output_delay {*}$outside -min 0 [get_ports "scan_out[$bit]"]
     set_output_delay {*}$outside -max [expr {0.40 * $period}] [get_ports "scan_out[$bit]"]
   }

@@ -15,10 +15,8 @@ if {$gate_wns < -60.0 && ![info exists ::env(ROUTE_ANYWAY)]} {
   error "route: SS setup WNS $gate_wns ps at global route is worse than -60 ps"
 }
 
-# Route in detail on M2 to M7
-detailed_route -output_drc $reports/5_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -verbose 1
+# Route in detail on the layers that load_stage set, M2 to M7
+detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
 write_db $build/5_route.odb
 
 # Fill every row

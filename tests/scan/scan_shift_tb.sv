@@ -8,7 +8,7 @@ module scan_shift_tb;
   localparam int MAX_CYCLES = 8192;
   localparam real PERIOD = 10.0;
 
-  logic       clock = 1'b0;
+  logic       clock = 1'b1;
   logic [7:0] scan_in = '0;
   wire  [7:0] scan_out;
 
@@ -41,6 +41,7 @@ module scan_shift_tb;
   int inversions [CHAINS];
   int delay [CHAINS];
   logic pattern [CHAINS][MAX_CYCLES];
+  logic observed [CHAINS][MAX_CYCLES];
   int cycles;
   int errors;
   int checked [CHAINS];
@@ -72,8 +73,8 @@ module scan_shift_tb;
       inversions[chain] = value;
       // A falling-edge head takes the scan input half a cycle early
       delay[chain] = length[chain] - (falling[chain] > 0 ? 1 : 0);
-      if (delay[chain] + 64 > cycles) begin
-        cycles = delay[chain] + 64;
+      if (delay[chain] + 256 > cycles) begin
+        cycles = delay[chain] + 256;
       end
       lfsr[chain] = 16'hACE1 ^ 16'(chain * 4099 + 1);
       checked[chain] = 0;
@@ -96,6 +97,7 @@ module scan_shift_tb;
       end
       #8.0;
       for (int chain = 0; chain < CHAINS; chain++) begin
+        observed[chain][cycle] = scan_out[chain];
         if (cycle >= delay[chain]) begin
           logic expected;
           expected = pattern[chain][cycle - delay[chain]] ^ inversions[chain][0];
@@ -113,14 +115,35 @@ module scan_shift_tb;
       #1.0;
     end
 
-    // Report each chain
+    // Report each chain, with the delay that fits a failing one best
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (checked[chain] < 64 || mismatches[chain] != 0 || unknown[chain] != 0) begin
+      if (checked[chain] < 256 || mismatches[chain] != 0 || unknown[chain] != 0) begin
+        int best_delay;
+        int best_count;
+        best_delay = -1;
+        best_count = cycles;
         errors++;
+        for (int trial = 0; trial + 32 < cycles; trial++) begin
+          for (int parity = 0; parity < 2; parity++) begin
+            int count;
+            count = 0;
+            for (int cycle = trial; cycle < cycles; cycle++) begin
+              if (observed[chain][cycle] !== (pattern[chain][cycle - trial] ^ parity[0])) begin
+                count++;
+              end
+            end
+            if (count < best_count) begin
+              best_count = count;
+              best_delay = trial;
+            end
+          end
+        end
+        $display("scan_shift: chain %0d fits best at a delay of %0d cycles (%0d expected), %0d mismatches",
+          chain, best_delay, delay[chain], best_count);
       end
       $display("scan_shift: chain %0d: %0d flops, %0d bits checked, %0d mismatches, %0d unknown: %s",
         chain, length[chain], checked[chain], mismatches[chain], unknown[chain],
-        (checked[chain] >= 64 && mismatches[chain] == 0 && unknown[chain] == 0) ? "ok" : "FAIL");
+        (checked[chain] >= 256 && mismatches[chain] == 0 && unknown[chain] == 0) ? "ok" : "FAIL");
     end
     if (errors == 0) begin
       $display("scan_shift: PASS");
