@@ -8,73 +8,77 @@ concrete cases through it step by step and reported only faults they could
 show with a failing case. Findings 1 to 12 come from that review, and R1 to R6
 from a second review of the specification, done the same way before the RTL.
 Every fix is in the specification, and no requirement was eased. The outcome
-column gives the result of the named test or run.
+column gives the result of the named test or run. The bench results come
+from the sign-off bench run of commit 7de6871, in which all twelve runs
+passed.
 
-====  ====================================================  ========  ==================================================  ==============================  ===========
+====  ====================================================  ========  ==================================================  ==============================  ========================================
 No.   Failing case                                          Severity  Fix, or reason for none                             Test or run                     Outcome
-====  ====================================================  ========  ==================================================  ==============================  ===========
-1     With one drain stream and no reuse of a draining      high      A new occasion opens in a draining slot behind the  ``+test=workload``, cycles per  not yet run
-      slot, a grouped occasion of 32 RUs holds both slots             clear, with a 32-subcarrier guard. Two drain and    repetition at most 480
-      for about 1,690 cycles, which gives 527 cycles a                two clear streams drain both slots of a grouped
-      repetition, and one-section occasions give about                occasion at once. One-section occasions stay
+====  ====================================================  ========  ==================================================  ==============================  ========================================
+1     With one drain stream and no reuse of a draining      high      A new occasion opens in a draining slot behind the  ``+test=workload``, cycles per  passes at 477.3 cycles per repetition
+      slot, a grouped occasion of 32 RUs holds both slots             clear, with a 32-subcarrier guard. Two drain and    repetition at most 480          for 32-section occasions; one-section
+      for about 1,690 cycles, which gives 527 cycles a                two clear streams drain both slots of a grouped                                     occasions give 847.8, which misses 480
+      repetition, and one-section occasions give about                occasion at once. One-section occasions stay                                        and is listed as open
       913.                                                            limited by the drain, at about 840 cycles a
                                                                       repetition.
-2     A lane reset in mid-section, a lost frame bit or a    high      Start pairs carry frame bits (1, 0), the FIFO       ``+test=framing``,              not yet run
+2     A lane reset in mid-section, a lost frame bit or a    high      Start pairs carry frame bits (1, 0), the FIFO       ``+test=framing``,              passes
       reserved type misframes the parser, which reads the             stores them, the parser resynchronizes on a start   ``+test=lane_reset``
       next words as samples, and a deadline drain waits               pair, and a lane reset returns it to the header
       forever for the lost section.                                   state. An aborted section completes as partial.
-3     A drain triggered by the count starts while one more  high      Admission at the header up to the expected count,   ``+test=occasions``             not yet run
+3     A drain triggered by the count starts while one more  high      Admission at the header up to the expected count,   ``+test=occasions``             passes
       section of the occasion is still writing, and its               drain when the completed count reaches it, and an
       words land behind the clear in the next occasion of             expected count of 0 leaves the entry unarmed.
       that slot. An expected count of 0 does the same.
-4     After a core reset the write side accepts pairs       high      ``rxa_ready`` low is the write side's discard       ``+test=core_reset``            not yet run
+4     After a core reset the write side accepts pairs       high      ``rxa_ready`` low is the write side's discard       ``+test=core_reset``            passes
       while ``rxa_ready`` is low. The engine then restores            state, and ``rxa_ready`` rises only after the
       8 credits on top of 8 stale entries and the FIFO                write side's live flag has come back.
       overflows.
-5     A late section that arrives after its occasion        high      Each occasion has an armed bit, set by its          ``+test=deadline``              not yet run
+5     A late section that arrives after its occasion        high      Each occasion has an armed bit, set by its          ``+test=deadline``              passes
       drained opens it again, holds a slot for up to 4.2              configuration and consumed by the open. Sections
       million cycles and sends a one-RU packet.                       of an unarmed occasion are discarded and counted
                                                                       on the next packet.
-6     The cells were estimated at 5,200 um2, but 8,500      high      Cells estimated at about 6,600 um2 and the die at   first synthesis area,           not yet run
-      scan flops alone take 3,100 um2. The 126 x 164 um               about 134 x 175 um. The first synthesis fixes the   floorplan utilization
-      die would be 57.5% full.                                        figure.
-7     With sections of a third occasion on a lane, the      medium    The engine keeps at most two occasions in progress  ``+test=deadline``              not yet run
+6     The cells were estimated at 5,200 um2, but 8,500      high      Cells estimated at about 6,600 um2 and the die at   first synthesis area,           synthesis gave 9,416 um2 of cells, so
+      scan flops alone take 3,100 um2. The 126 x 164 um               about 134 x 175 um. The first synthesis fixes the   floorplan utilization           the die is 154.4 x 200.6 um at 52%
+      die would be 57.5% full.                                        figure.                                                                             (placement run 2)
+7     With sections of a third occasion on a lane, the      medium    The engine keeps at most two occasions in progress  ``+test=deadline``              passes
       sections that would free a slot wait behind the held            (one if grouped), and the hold of a further
       one. Every occasion then drains late with 2 of 32               occasion is specified.
       contributions.
-8     The first sections of one occasion on both lanes,     medium    One open a cycle, lane A first, and the other       ``+test=occasions``             not yet run
+8     The first sections of one occasion on both lanes,     medium    One open a cycle, lane A first, and the other       ``+test=occasions``             passes
       decoded in the same or adjacent cycles, open it in              lane's header joins the open slot.
       two slots, and both slots drain late as half sums.
-9     A grouped occasion that waits for two free slots is   medium    No other occasion opens while a grouped occasion    ``+test=occasions``             not yet run
+9     A grouped occasion that waits for two free slots is   medium    No other occasion opens while a grouped occasion    ``+test=occasions``             passes
       starved by ungrouped occasions that take each slot              waits.
       as it frees.
-10    The south band was 48 um tall for 71% of the cells    medium    South band about 63 um, north band about 15 um,     first placement, density map    not yet run
-      (61 to 68% local density), while the strips and the             strips about 8 um and a spine of about 20 um.
-      north band sat at 13 to 19%.
-11    A 10 um channel cannot hold two bank units with       medium    16 um channels with about 600 delay cells budgeted  first placement, channel        not yet run
-      their SRAM pin escapes, and the SRAM's 55 ps derated            there, and LVT in the bank units.                   density, hold at FF after the
-      hold fails at FF by 14 to 19 ps on all 592 inputs.                                                                  clock tree
-12    The credit round trip bound is 15 ns, not 16, since   low       Corrected. The block's share is 6 ns and the        ``+test=workload`` with the 8   not yet run
+10    The south band was 48 um tall for 71% of the cells    medium    South band about 63 um, north band about 15 um,     first placement, density map    placed at 54% utilization with the macro
+      (61 to 68% local density), while the strips and the             strips about 8 um and a spine of about 20 um.                                       field and strips as planned (placement
+      north band sat at 13 to 19%.                                                                                                                        run 2); the placer put pipe 0 near the
+                                                                                                                                                          spine instead of the west half
+11    A 10 um channel cannot hold two bank units with       medium    16 um channels with about 600 delay cells budgeted  first placement, channel        hold met at FF after the clock tree with
+      their SRAM pin escapes, and the SRAM's 55 ps derated            there, and LVT in the bank units.                   density, hold at FF after the   3,145 hold buffers, mostly in the
+      hold fails at FF by 14 to 19 ps on all 592 inputs.                                                                  clock tree                      channels (clock tree run 1, before
+                                                                                                                                                          routing)
+12    The credit round trip bound is 15 ns, not 16, since   low       Corrected. The block's share is 6 ns and the        ``+test=workload`` with the 8   passes at 477.3 cycles
       pair 8's first word follows pair 0's last word by 15            engine's 8 ns.                                      ns engine model
       ns.
-R1    Starting a drain disarms the entry, which cancels a   high      The arming is consumed when the occasion opens,     ``+test=occasions``             not yet run
+R1    Starting a drain disarms the entry, which cancels a   high      The arming is consumed when the occasion opens,     ``+test=occasions``             passes
       configuration of the next use that arrived while the            and the record keeps its own copy.
       occasion was open. The whole next use is then
       discarded.
-R2    A section whose lane goes dead never completes. A     high      Once the occasion is late, a parser whose FIFO has  ``+test=deadline``              not yet run
+R2    A section whose lane goes dead never completes. A     high      Once the occasion is late, a parser whose FIFO has  ``+test=deadline``              passes
       late occasion then never drains and its slot stays              been empty for 256 cycles aborts the section.
       blocked.
-R3    After an aborted section, the next section's samples  high      The next section's first sample waits until its     ``+test=framing``               not yet run
+R3    After an aborted section, the next section's samples  high      The next section's first sample waits until its     ``+test=framing``               passes
       fall out of step with those still queued and                    pipe and ``bank_align`` are empty.
       overflow ``bank_align``.
-R4    ``rxa_ready`` rises before the write side stops       high      ``rxa_ready`` rises only after the lane side's      ``+test=fast_engine``,          not yet run
+R4    ``rxa_ready`` rises before the write side stops       high      ``rxa_ready`` rises only after the lane side's      ``+test=fast_engine``,          passes
       discarding. An engine that answers within a few ns              synchronized live flag has been seen in the core.   ``+test=lane_reset``
       then loses its first pairs and their credits.
-R5    A (0, 1) pair is either dropped without returning     high      The FIFO entry is 38 bits and holds both frame      ``+test=framing``               not yet run
+R5    A (0, 1) pair is either dropped without returning     high      The FIFO entry is 38 bits and holds both frame      ``+test=framing``               passes
       its credit or written without its error. The lane               bits. Every written entry returns one credit.
       then loses a credit or takes the error as data.
-R6    The start of the deadline is undefined. The model,    medium    The deadline counts from the open.                  ``+test=deadline``              not yet run
+R6    The start of the deadline is undefined. The model,    medium    The deadline counts from the open.                  ``+test=deadline``              passes
       the RTL and the testbench can then disagree on when
       an occasion is late.
-====  ====================================================  ========  ==================================================  ==============================  ===========
+====  ====================================================  ========  ==================================================  ==============================  ========================================
 

@@ -473,16 +473,26 @@ sqrt(23,496 / 1.3) = 134.4 um wide by 174.8 um tall. The first synthesis fixes
 the cell area, and the die follows from it with the same two rules.
 
 ``PIPES`` sets most of the area. It is planned at 2, and 2 or 3 is accepted.
-Only the 2-pipe schedule is built. The first synthesis sets the figure.
+Only the 2-pipe schedule is built. The synthesis of the full RTL at commit
+7de6871 gave 77,262 cells with ``PIPES`` = 2, of which 9,290 um2 are standard
+cells. Each rotate pipe alone maps to about 10,000 cells, mostly its twelve
+16 x 8 product slices, so a third pipe would take the count further from the
+planned 48,000. ``PIPES`` stays at 2, and the planned size is corrected to
+the synthesized figure. The die follows from the synthesized area with the
+scan flops counted, at 52% and 1.3 to 1.
 
-=========================  ====================  ================
-Figure                     Estimate              First synthesis
-=========================  ====================  ================
-``PIPES``                  2                     not yet run
-cells                      48,000                not yet run
-cell area                  6,600 um2             not yet run
-core, width x height       134.4 x 174.8 um      not yet run
-=========================  ====================  ================
+=========================  ====================  ===================
+Figure                     Estimate              Synthesis (7de6871)
+=========================  ====================  ===================
+``PIPES``                  2                     2
+cells                      48,000                77,262
+cell area                  6,600 um2             9,290 um2
+die, width x height        134.4 x 174.8 um      154.9 x 200.6 um
+core, width x height       134.4 x 174.8 um      152.7 x 198.5 um
+=========================  ====================  ===================
+
+The band heights below are those of the plan. The floorplan script scales
+them with the die.
 
 Floorplan
 =========

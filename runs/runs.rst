@@ -1,0 +1,20 @@
+Runs
+====
+
+One row a run of the flow on the full design. Times are setup and hold slack
+at SS (0.63 V, 100 C) and FF with 5% OCV and the specification's
+uncertainties, from the flow's own reports. Clocks are ideal before the clock
+tree stage. Records of the runs that decided something are beside this file.
+
+===  ==========  ==================  ===========  ===========  ==========  ========  =====  ==========  ============================
+Run  RTL         Stage reached       SS WNS (ps)  SS TNS (ps)  FF hold     Overflow  DRC    Area (um2)  Record
+===  ==========  ==================  ===========  ===========  ==========  ========  =====  ==========  ============================
+1    first RTL   placement           -102.8       -35,010      not run     not run   -      15,887      r01_first_placement.rst
+2    4281878     placement           +1.5         0            not run     not run   -      16,595      r02_placement_repair.rst
+3    4281878     clock tree          -65.8 (1)    -123.6       0.0         not run   -      17,313      r03_clock_tree.rst
+4    4281878     global route        -68.8 (1)    -125.4       -3.0        0         -      17,336      r03_clock_tree.rst
+===  ==========  ==================  ===========  ===========  ==========  ========  =====  ==========  ============================
+
+(1) The scan inputs of the two lane chains against the rising lane edge. The
+worst ``core_clk`` path is -0.4 ps after global route. The constraint was
+corrected afterwards (lane chains begin at a falling-edge flop).
