@@ -9,7 +9,7 @@ PYTHON ?= python3
 
 export NUM_CORES
 
-.PHONY: all ci model bench check-generated early check-floorplan picture signoff clean
+.PHONY: all ci model bench check-generated early check-floorplan picture lane-report signoff clean
 
 all: place
 
@@ -47,3 +47,11 @@ PICTURE_ODB ?= $(BUILD)/4_place.odb
 picture: $(PICTURE_ODB)
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_CELLS=$(BUILD)/reports/cells.txt openroad -no_init -exit scripts/dump_cells.tcl
 	$(PYTHON) scripts/layout_picture.py $(BUILD)/reports/cells.txt $(BUILD)/reports/layout.png
+
+# setup and hold of every lane bit at SS and FF, one corner a session
+LANE_ODB ?= $(BUILD)/6_final.odb
+lane-report: $(LIB_STAMP)
+	for corner in ss ff; do \
+	  LANE_ODB=$(LANE_ODB) LANE_CORNER=$$corner openroad -no_init -exit scripts/lane_report.tcl \
+	    2>&1 | tee $(BUILD)/logs/lane_report_$$corner.log | grep '^lane_report:' ; \
+	done
