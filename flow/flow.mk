@@ -28,7 +28,7 @@ define check_log
 	! grep -E '^\[ERROR|^Error' $(1)
 endef
 
-.PHONY: synth floorplan pdn place place-image cts clock-report grt route gds scan-check scan-sim flow-clean
+.PHONY: synth floorplan pdn place place-image cts clock-report grt route finish gds scan-check scan-sim flow-clean
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -38,7 +38,8 @@ place-image: $(REPORTS)/place.png
 cts: $(BUILD)/5_cts.odb
 clock-report: $(REPORTS)/clock_report.txt
 grt: $(BUILD)/5_1_grt.odb
-route: $(BUILD)/6_final.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
 # Unpack the SS and FF Liberty files of each threshold voltage
@@ -105,11 +106,16 @@ $(BUILD)/5_1_grt.odb: flow/global_route.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)
 	$(call check_log,$(LOGS)/5_1_grt.log)
 	test -f $@
 
-$(BUILD)/6_final.odb: flow/route.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/5_1_grt.odb
-	rm -f $@ $(BUILD)/5_route.odb
+$(BUILD)/5_route.odb: flow/route.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/5_1_grt.odb
+	rm -f $@
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 	$(call check_log,$(LOGS)/5_route.log)
-	test -f $(BUILD)/5_route.odb
+	test -f $@
+
+$(BUILD)/6_final.odb: flow/finish.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/5_route.odb
+	rm -f $@
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
+	$(call check_log,$(LOGS)/6_finish.log)
 	test -f $@
 
 $(BUILD)/6_final.gds: flow/gds.py $(BUILD)/6_final.odb

@@ -13,7 +13,7 @@ test -f "$odb" || { echo "scan_sim: FAIL, $odb is missing"; exit 1; }
 echo "scan_sim: writing the netlist of $odb"
 cat > "$work/write_netlist.tcl" <<TCL
 read_db $odb
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} $work/netlist.v
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $work/netlist.v
 TCL
 openroad -no_init -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
   || { cat "$work/write_netlist.log"; echo "scan_sim: FAIL, netlist not written"; exit 1; }
