@@ -55,3 +55,13 @@ lane-report: $(LIB_STAMP)
 	  LANE_ODB=$(LANE_ODB) LANE_CORNER=$$corner openroad -no_init -exit scripts/lane_report.tcl \
 	    2>&1 | tee $(BUILD)/logs/lane_report_$$corner.log | grep '^lane_report:' ; \
 	done
+
+# whole sign-off from a clean checkout: the flow to GDS, signoff and the project's own scripts
+# A failing signoff verdict still lets the scripts run, and fails the target at the end.
+signoff: $(BUILD)/6_final.gds
+	status=0; \
+	signoff run $(CONFIG) --out build/signoff/prach_combiner || status=1; \
+	$(MAKE) lane-report LANE_ODB=$(BUILD)/6_final.odb || status=1; \
+	$(MAKE) scan-check scan-sim SCAN_ODB=$(BUILD)/6_final.odb || status=1; \
+	$(MAKE) clock-report || status=1; \
+	exit $$status

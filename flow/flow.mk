@@ -28,7 +28,7 @@ define check_log
 	! grep -E '^\[ERROR|^Error' $(1)
 endef
 
-.PHONY: synth floorplan pdn place place-image cts clock-report grt route finish gds scan-check scan-sim flow-clean
+.PHONY: synth floorplan pdn place place-image cts clock-report grt route finish eco gds scan-check scan-sim flow-clean
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -40,6 +40,7 @@ clock-report: $(REPORTS)/clock_report.txt
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 finish: $(BUILD)/6_final.odb
+eco: $(BUILD)/6_1_eco.odb
 gds: $(BUILD)/6_final.gds
 
 # Unpack the SS and FF Liberty files of each threshold voltage
@@ -116,6 +117,12 @@ $(BUILD)/6_final.odb: flow/finish.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/5_rou
 	rm -f $@
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 	$(call check_log,$(LOGS)/6_finish.log)
+	test -f $@
+
+$(BUILD)/6_1_eco.odb: flow/eco.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/6_final.odb
+	rm -f $@
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_1_eco.log
+	$(call check_log,$(LOGS)/6_1_eco.log)
 	test -f $@
 
 $(BUILD)/6_final.gds: flow/gds.py $(BUILD)/6_final.odb

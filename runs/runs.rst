@@ -13,8 +13,14 @@ Run  RTL         Stage reached       SS WNS (ps)  SS TNS (ps)  FF hold     Overf
 2    4281878     placement           +1.5         0            not run     not run   -      16,595      r02_placement_repair.rst
 3    4281878     clock tree          -65.8 (1)    -123.6       0.0         not run   -      17,313      r03_clock_tree.rst
 4    4281878     global route        -68.8 (1)    -125.4       -3.0        0         -      17,336      r03_clock_tree.rst
+5    4281878     detailed route      -9.3         -9.6         -5.4        0         0 (2)  17,336      r04, r05, r06
 ===  ==========  ==================  ===========  ===========  ==========  ========  =====  ==========  ============================
 
 (1) The scan inputs of the two lane chains against the rising lane edge. The
 worst ``core_clk`` path is -0.4 ps after global route. The constraint was
 corrected afterwards (lane chains begin at a falling-edge flop).
+
+(2) Router violations. The kit's DRC deck through ``signoff`` found no
+marker outside the rules that stock blocks break, on 68 of 336 windows, and
+LVS passed (run 6, ``r06_first_signoff.rst``). Run 5's slack is the
+extracted timing of the finish stage, equal to sign-off's.

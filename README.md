@@ -9,19 +9,25 @@ drained onto a 64-bit AXI4-Stream master and cleared behind the drain. A
 528-bit downlink bus passes through on its own clock. The block is flat in
 ASAP7 with `core_clk` at 1105.92 MHz.
 
-![Placed design, flops coloured by unit](runs/images/r02_place.png)
+![Routed design, flops coloured by unit](runs/images/r05_final.png)
 
-The picture is run 2's placement (`runs/r02_placement_repair.rst`): SRAMs in
-dark grey, bank units in red in the channels between the facing macro pairs,
-pass-through stages in the west and east strips, and the output stage in the
-north band.
+The picture is run 5's routed design (`runs/r05_finish.rst`), drawn by
+`scripts/layout_picture.py`: SRAMs in dark grey, bank units in red in the
+channels between the facing macro pairs, pass-through stages in the west and
+east strips, the output stage in the north band, pipe 0 in light blue and
+pipe 1 in dark blue. Flops are coloured by unit and other cells are grey.
 
 ## Status
 
 The design is not signed off. The RTL, the testbench, the constraints and
-the flow through placement are complete. The clock tree and global route
-have run once, detailed routing, GDS and a whole `signoff run` have not been
-completed yet. Figures below name the commit and run that made them.
+the flow to GDS are complete, and the first full layout has been routed and
+checked by `signoff` (run 6): every layout check, DRC and LVS pass, and
+slack stays open by a few picoseconds and clock and data slew on a few dozen
+pins. That layout was
+built from the RTL of commit 4281878, so the function and logic checks
+(gate simulation, equivalence, RTL comparison, crossings) were not run on
+it. The RTL is not frozen yet. Figures below name the commit and run that
+made them; runs are described in `runs/`.
 
 | Target (specification) | Measured | Source | State |
 | --- | --- | --- | --- |
@@ -31,19 +37,23 @@ completed yet. Figures below name the commit and run that made them.
 | Coverage, 90% of lines and branches | 100% and 100% | same run | met |
 | Mutants, 26 of 30 and 14 of 20 | 26 of 30, 18 of 20 | same run | met |
 | Cells, planned 48,000 (limit 96,000) | 77,262 | synthesis at 7de6871 | size corrected in the specification |
-| `core_clk` setup at SS, placed | +1.5 ps | run 2, 4281878 | met |
-| `core_clk` setup at SS, global route | -0.4 ps | run 4, 4281878 | open |
-| Hold at FF, global route | -3.0 ps | run 4 | open |
-| Utilization 52%, aspect 1.3 | 52% at floorplan, 54% placed, 56% after the tree; 1.30 | runs 2 to 4 | met |
-| `core_clk` skew 80 ps, insertion 350 ps | 158.6 ps, 449.6 ps at SS | run 3 | open |
+| `core_clk` setup at SS, placed | +10.5 ps | CI flow, c911deb | met |
+| Setup at SS, routed and extracted | -9.3 ps on 2 endpoints | sign-off run 6 (RTL 4281878) | open, ECO stage written |
+| Hold at SS and FF, routed | -2.1 ps, -5.4 ps on 2 and 4 scan hops | sign-off run 6 | open, ECO stage written |
+| Shift mode setup and hold | +529 ps setup, -5.4 ps hold at FF | sign-off run 6 | hold open |
+| Utilization 52%, aspect 1.3 | 52% at floorplan, 56.0% routed; 1.30 | runs 2 to 6 | met |
+| `core_clk` skew 80 ps, insertion 350 ps | 158.6 ps, 449.6 ps at SS | clock report, run 3 | open |
 | Lane insertion 120 ps | 208.4 ps (A), 313.7 ps (B) at SS | run 3 | open |
 | Lane clock arrival spread 20 ps | 38.7 ps (A), 76.2 ps (B) at SS | run 3 | open |
-| Lane data delay spread 30 ps | 27.2 ps (A), 59.1 ps (B) at SS | run 3 | open |
-| SLVT at most 35% of cells | 0.3% | run 4 | met |
-| Routing on M1 to M7 | signals on M2 to M7, no overflow | run 4 | met at global route |
-| Static IR drop 3% per rail | not run | | open |
-| Setup and hold in both modes, sign-off | not run | | open |
-| Lane report, every lane bit at SS and FF | not built | | open |
+| Lane data delay spread 30 ps | 27.2 ps (A), 59.1 ps (B) at SS | run 3 | lane A met, lane B open |
+| Lane window, every bit at SS and FF | worst setup 91.9 ps, hold 28.5 ps | `make lane-report`, run 5 | met |
+| Clock slew at registers, 60 ps at TT | 87.5 ps on lane B capture flops | sign-off run 6 | open |
+| SLVT at most 35% of cells | 0.3% | run 5 | met |
+| Routing on M1 to M7 | signals on M2 to M7 | sign-off run 6 | met |
+| Static IR drop 3% per rail | 0.92% | sign-off run 6 | met |
+| DRC and LVS | pass (DRC on 68 of 336 windows) | sign-off run 6 | met |
+| Scan shift through eight chains | pass on the routed netlist | `make scan-sim`, run 5 | met |
+| Four-state reset simulation | not written | | open |
 
 The open items with their figures are listed in `signoff/pending`.
 
@@ -62,9 +72,11 @@ database, and holds the placed design to the floorplan and scan targets with
 minutes on 8 threads.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`,
-`route`, `gds` (one checkpoint each under `build/prach_combiner/`),
-`make picture`, `make scan-sim` (shifts a pattern through every chain of the
-stitched netlist), `make clock-report`.
+`route`, `finish`, `eco`, `gds` (one checkpoint each under
+`build/prach_combiner/`), `make picture`, `make scan-sim` (shifts a pattern
+through every chain of the stitched netlist), `make clock-report`,
+`make lane-report` (setup and hold of every lane bit at SS and FF, one
+corner a session).
 
 Required tools, as installed on the machine: Yosys with `read_slang`,
 OpenROAD and OpenSTA, Verilator, KLayout, Python 3 with pytest, the ASAP7
