@@ -14,6 +14,7 @@ Run  RTL         Stage reached       SS WNS (ps)  SS TNS (ps)  FF hold     Overf
 3    4281878     clock tree          -65.8 (1)    -123.6       0.0         not run   -      17,313      r03_clock_tree.rst
 4    4281878     global route        -68.8 (1)    -125.4       -3.0        0         -      17,336      r03_clock_tree.rst
 5    4281878     detailed route      -9.3         -9.6         -5.4        0         0 (2)  17,336      r04, r05, r06
+7    4281878     ECO, stopped        -9.3         -9.6         -5.4        -         -      -           r07_first_eco.rst
 ===  ==========  ==================  ===========  ===========  ==========  ========  =====  ==========  ============================
 
 (1) The scan inputs of the two lane chains against the rising lane edge. The

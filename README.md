@@ -38,8 +38,8 @@ made them; runs are described in `runs/`.
 | Mutants, 26 of 30 and 14 of 20 | 26 of 30, 18 of 20 | same run | met |
 | Cells, planned 48,000 (limit 96,000) | 77,262 | synthesis at 7de6871 | size corrected in the specification |
 | `core_clk` setup at SS, placed | +10.5 ps | CI flow, c911deb | met |
-| Setup at SS, routed and extracted | -9.3 ps on 2 endpoints | sign-off run 6 (RTL 4281878) | open, ECO stage written |
-| Hold at SS and FF, routed | -2.1 ps, -5.4 ps on 2 and 4 scan hops | sign-off run 6 | open, ECO stage written |
+| Setup at SS, routed and extracted | -9.3 ps on 2 endpoints | sign-off run 6 (RTL 4281878) | open: the first ECO stopped on DRT-1231 (run 7) |
+| Hold at SS and FF, routed | -2.1 ps, -5.4 ps on 2 and 4 scan hops | sign-off run 6 | open: the first ECO stopped on DRT-1231 (run 7) |
 | Shift mode setup and hold | +529 ps setup, -5.4 ps hold at FF | sign-off run 6 | hold open |
 | Utilization 52%, aspect 1.3 | 52% at floorplan, 56.0% routed; 1.30 | runs 2 to 6 | met |
 | `core_clk` skew 80 ps, insertion 350 ps | 158.6 ps, 449.6 ps at SS | clock report, run 3 | open |
