@@ -53,27 +53,6 @@ proc data_delay {port pin corner} {
   return [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
 }
 
-# Lane pin that drives a capture flop through buffers
-proc source_port {flop} {
-  set net [[$flop findITerm D] getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB\d)} [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
 # Spread of a list of values
 proc spread {values} {
   return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]

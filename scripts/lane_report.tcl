@@ -29,27 +29,6 @@ puts $handle "Lane report, [file tail $odb], $corner, $source"
 puts $handle "Slack in ps against the 300 ps window (input delay 150 ps min, 850 ps max at the lane clock pin)"
 puts $handle [format "%-14s %-8s %-22s %8s %8s" port edge "capture flop" setup hold]
 
-# Lane pin that drives a capture flop through buffers
-proc source_port {flop} {
-  set net [[$flop findITerm D] getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB\d)} [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
 # Worst slack of one check from a lane pin to one capture flop
 proc pin_slack {port pin delay} {
   set paths [find_timing_paths -from [get_ports $port] -to [get_pins $pin] -path_delay $delay]
