@@ -9,7 +9,7 @@ PYTHON ?= python3
 
 export NUM_CORES
 
-.PHONY: all ci model bench check-generated early check-floorplan picture lane-report signoff clean
+.PHONY: all ci model bench check-generated early check-floorplan picture lane-report reset-sim clock-report-final check-final signoff clean
 
 all: place
 
@@ -56,12 +56,27 @@ lane-report: $(LIB_STAMP)
 	    2>&1 | tee $(BUILD)/logs/lane_report_$$corner.log | grep '^lane_report:' ; \
 	done
 
+# clock figures of the routed layout on its extracted parasitics
+clock-report-final: $(BUILD)/6_final.odb
+	CLOCK_ODB=$(BUILD)/6_final.odb CLOCK_SPEF=$(BUILD)/6_final_CORNER.spef \
+	  openroad -no_init -exit scripts/clock_report.tcl 2>&1 | tee $(BUILD)/logs/clock_report_final.log
+	grep -q '^clock_report: wrote' $(BUILD)/logs/clock_report_final.log
+
+# floorplan, threshold-voltage and scan targets of the routed layout
+check-final: $(BUILD)/6_final.odb
+	FLOORPLAN_ODB=$(BUILD)/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl \
+	  2>&1 | tee $(BUILD)/logs/check_final.log
+	grep -q '^check_floorplan: PASS' $(BUILD)/logs/check_final.log
+
 # whole sign-off from a clean checkout: the flow to GDS, signoff and the project's own scripts
 # A failing signoff verdict still lets the scripts run, and fails the target at the end.
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/6_final.gds
 	status=0; \
-	signoff run $(CONFIG) --out build/signoff/prach_combiner || status=1; \
+	signoff run $(CONFIG) --out build/signoff/prach_combiner $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) lane-report LANE_ODB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) scan-check scan-sim SCAN_ODB=$(BUILD)/6_final.odb || status=1; \
-	$(MAKE) clock-report || status=1; \
+	$(MAKE) reset-sim || status=1; \
+	$(MAKE) clock-report-final || status=1; \
+	$(MAKE) check-final || status=1; \
 	exit $$status

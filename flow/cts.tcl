@@ -37,9 +37,18 @@ foreach lane {rxa rxb} {
   }
 }
 
-# Build the trees
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+# Drive each clock gate from an SLVT cell of twice the strength
+# The gates stand between two tree levels, and the weak RVT gate of the RTL
+# wrapper added about 45 ps at SS to every gated branch.
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_ASAP7_75t_R [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+  }
+}
+
+# Build the trees from SLVT buffers
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable -apply_ndr none -repair_clock_nets
 
 # Nets of an ungated tree that drive registers
@@ -75,7 +84,10 @@ proc driver_location {net} {
   return {}
 }
 
-# Hang each SRAM on the nearest leaf of the ungated core_clk tree
+# Give each SRAM a clock buffer beside the leaf buffers
+# The buffer is driven from the net above the nearest ungated leaf, so the
+# SRAM stands at the level of the registers that talk to it.
+set sram_buffers {}
 foreach item $srams {
   lassign $item pin root
   set box [$pin getBBox]
@@ -95,13 +107,27 @@ foreach item $srams {
   if {$best eq "NULL"} {
     error "cts: no ungated leaf of [$root getName] for [[$pin getInst] getName]"
   }
-  $pin connect $best
-  puts [format "cts: %s on %s, driver %.1f um away" [[$pin getInst] getName] [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  foreach iterm [$best getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set name [string map {. _ \\ {} [ _ ] {}} [[$pin getInst] getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] ${name}_clock_buffer]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set branch [odb::dbNet_create $block ${name}_clock]
+  $branch setSigType CLOCK
+  [$buffer findITerm Y] connect $branch
+  $pin connect $branch
+  lappend sram_buffers [list $buffer $pin $best]
+  puts [format "cts: %s beside %s" [[$pin getInst] getName] [$leaf_buffer getName]]
 }
 
 # Give each lane's capture flops a branch of one buffer from the pin
-set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 foreach lane {rxa rxb} {
   set x 0
   set y 0
@@ -125,6 +151,48 @@ foreach lane {rxa rxb} {
 }
 
 # Legalize the tree
+detailed_placement
+estimate_parasitics -placement
+
+# Size each SRAM clock buffer to its leaf's mean arrival at SS
+# Arrival of a pin at the slow corner, in ps
+proc slow_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+set sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set targets {}
+foreach item $sram_buffers {
+  lassign $item buffer pin leaf
+  set arrivals {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isSequential]} {
+      lappend arrivals [slow_arrival $iterm]
+    }
+  }
+  dict set targets [$buffer getName] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set choices {}
+foreach size $sizes {
+  foreach item $sram_buffers {
+    [lindex $item 0] swapMaster [[ord::get_db] findMaster $size]
+  }
+  estimate_parasitics -placement
+  foreach item $sram_buffers {
+    lassign $item buffer pin leaf
+    set error [expr {abs([slow_arrival $pin] - [dict get $targets [$buffer getName]])}]
+    if {![dict exists $choices [$buffer getName]] || $error < [lindex [dict get $choices [$buffer getName]] 1]} {
+      dict set choices [$buffer getName] [list $size $error]
+    }
+  }
+}
+foreach item $sram_buffers {
+  lassign $item buffer pin leaf
+  lassign [dict get $choices [$buffer getName]] size error
+  $buffer swapMaster [[ord::get_db] findMaster $size]
+  puts [format "cts: %s is %s, %.1f ps from its leaf's mean arrival %.1f ps" [$buffer getName] $size $error \
+    [dict get $targets [$buffer getName]]]
+}
 detailed_placement
 estimate_parasitics -placement
 

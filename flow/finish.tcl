@@ -3,7 +3,7 @@ set corners {ss ff}
 set clock_tree_built 1
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage $build/5_route.odb
+load_stage $build/5_2_eco.odb
 
 # Fill every row
 # Each threshold voltage's implant needs fill of its own (DPL-0050 otherwise)

@@ -150,7 +150,7 @@ proc stage_cells {ports direction} {
   return [dict values $found]
 }
 
-proc fence {name cells x0 y0 x1 y1} {
+proc fence {name cells expected x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
@@ -164,8 +164,8 @@ proc fence {name cells x0 y0 x1 y1} {
     }
   }
   puts "floorplan: fence $name holds [llength $cells] cells, $flops flops"
-  if {$flops != 528} {
-    error "floorplan: fence $name should hold one flop a pass-through bit"
+  if {$flops != $expected} {
+    error "floorplan: fence $name holds $flops flops, expected $expected"
   }
 }
 
@@ -179,9 +179,9 @@ foreach bterm [$block getBTerms] {
     lappend east_ports $port
   }
 }
-fence passthrough_west [stage_cells $west_ports INPUT] \
+fence passthrough_west [stage_cells $west_ports INPUT] 528 \
   $margin $field_bottom [expr {$margin + $strip}] $field_top
-fence passthrough_east [stage_cells $east_ports OUTPUT] \
+fence passthrough_east [stage_cells $east_ports OUTPUT] 528 \
   [expr {$margin + $core_width - $strip}] $field_bottom [expr {$margin + $core_width}] $field_top
 
 # Pin geometry on each routing layer
@@ -235,6 +235,16 @@ foreach {lane fraction} {rxa 0.25 rxb 0.75} {
   set ports [concat [bus ${lane}_data 0 8] ${lane}_clk ${lane}_frame [bus ${lane}_data 9 17] \
     ${lane}_rst_n ${lane}_credit ${lane}_ready]
   pin_row south [expr {$margin + $fraction * $core_width}] ${lane}_clk $ports 0.384
+}
+
+# Fence each lane's capture flops at its pins
+# The lane clock reaches them through one buffer of its own, so insertion and
+# both spreads stay small only while the flops sit within a few microns of
+# the pins. Twelve rows of 10 um hold the 38 flops at about half density.
+foreach {lane fraction} {rxa 0.25 rxb 0.75} {
+  set center [expr {$margin + $fraction * $core_width}]
+  fence ${lane}_capture [capture_flops $lane] 38 \
+    [expr {$center - 5.0}] $margin [expr {$center + 5.0}] [expr {$margin + 12 * $row_height}]
 }
 
 # Place the scan ports in the middle of the south edge

@@ -40,7 +40,7 @@ clock-report: $(REPORTS)/clock_report.txt
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 finish: $(BUILD)/6_final.odb
-eco: $(BUILD)/6_1_eco.odb
+eco: $(BUILD)/5_2_eco.odb
 gds: $(BUILD)/6_final.gds
 
 # Unpack the SS and FF Liberty files of each threshold voltage
@@ -65,6 +65,7 @@ $(BUILD)/1_synth.v: flow/synth.tcl $(RTL_FILES) design.json $(LIB_STAMP)
 
 $(BUILD)/2_floorplan.odb: flow/floorplan.tcl flow/scan_swap.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/1_synth.v
 	rm -f $@
+	mkdir -p $(REPORTS) $(LOGS)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
 	$(call check_log,$(LOGS)/2_floorplan.log)
 	test -f $@
@@ -113,16 +114,17 @@ $(BUILD)/5_route.odb: flow/route.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/5_1_gr
 	$(call check_log,$(LOGS)/5_route.log)
 	test -f $@
 
-$(BUILD)/6_final.odb: flow/finish.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/5_route.odb
+# The ECO repairs what detailed routing left, on the routed database before fill
+$(BUILD)/5_2_eco.odb: flow/eco.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/5_route.odb
+	rm -f $@
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_2_eco.log
+	$(call check_log,$(LOGS)/5_2_eco.log)
+	test -f $@
+
+$(BUILD)/6_final.odb: flow/finish.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/5_2_eco.odb
 	rm -f $@
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 	$(call check_log,$(LOGS)/6_finish.log)
-	test -f $@
-
-$(BUILD)/6_1_eco.odb: flow/eco.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/6_final.odb
-	rm -f $@
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_1_eco.log
-	$(call check_log,$(LOGS)/6_1_eco.log)
 	test -f $@
 
 $(BUILD)/6_final.gds: flow/gds.py $(BUILD)/6_final.odb

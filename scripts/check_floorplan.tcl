@@ -58,8 +58,13 @@ set core_height [um [$core dy]]
 set core_area [expr {$core_width * $core_height}]
 set used 0.0
 set macros {}
+set vt_counts {L 0 R 0 SL 0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt] && ![string match TAPCELL* [$master getName]]} {
+    dict incr vt_counts $vt
+  }
   if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
     result placed 0 "[$inst getName] is not placed"
   }
@@ -70,6 +75,9 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / $core_area}]
 result utilization [expr {abs($utilization - 52.0) <= 3.0}] [format "%.1f%% of the core (target 52 +/- 3)" $utilization]
+set logic_cells [expr {[dict get $vt_counts L] + [dict get $vt_counts R] + [dict get $vt_counts SL]}]
+set slvt_share [expr {100.0 * [dict get $vt_counts SL] / max($logic_cells, 1)}]
+result slvt_share [expr {$slvt_share <= 35.0}] [format "%.1f%% of %d cells are SLVT (at most 35)" $slvt_share $logic_cells]
 set aspect [expr {$core_height / $core_width}]
 result aspect [expr {abs($aspect - 1.3) <= 0.02}] [format "%.3f tall to 1 wide, core %.2f x %.2f um" $aspect $core_width $core_height]
 
