@@ -9,7 +9,7 @@ PYTHON ?= python3
 
 export NUM_CORES
 
-.PHONY: all ci model bench check-generated early check-floorplan picture lane-report reset-sim clock-report-final check-final signoff clean
+.PHONY: all ci model bench check-generated early check-floorplan picture lane-report reset-sim reset-sim-netlist reset-sim-bad clock-report-final check-final signoff clean
 
 all: place
 
@@ -37,7 +37,7 @@ early: $(BUILD)/4_place.odb
 check-floorplan: $(BUILD)/4_place.odb
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
-ci: check-generated model bench place early check-floorplan scan-check
+ci: check-generated model reset-sim reset-sim-bad bench place early check-floorplan scan-check
 
 clean:
 	rm -rf $(BUILD) build/signoff
@@ -55,6 +55,19 @@ lane-report: $(LIB_STAMP)
 	  LANE_ODB=$(LANE_ODB) LANE_CORNER=$$corner openroad -no_init -exit scripts/lane_report.tcl \
 	    2>&1 | tee $(BUILD)/logs/lane_report_$$corner.log | grep '^lane_report:' ; \
 	done
+
+# four-state reset simulation on the RTL, a netlist, and a bad input that must fail
+reset-sim:
+	sh scripts/reset_sim.sh
+
+RESET_NETLIST ?= $(BUILD)/6_final.v
+reset-sim-netlist: $(RESET_NETLIST) $(LIB_STAMP)
+	sh scripts/reset_sim.sh $(RESET_NETLIST)
+
+reset-sim-bad:
+	mkdir -p build/reset_sim
+	! RESET_SIM_PATCH=tests/reset/tlast_reset_removed.patch sh scripts/reset_sim.sh | tee build/reset_sim/bad.log
+	grep -q '^reset_sim: FAIL .*m_axis_tlast unknown' build/reset_sim/bad.log
 
 # clock figures of the routed layout on its extracted parasitics
 clock-report-final: $(BUILD)/6_final.odb
@@ -76,7 +89,7 @@ signoff: $(BUILD)/6_final.gds
 	signoff run $(CONFIG) --out build/signoff/prach_combiner $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) lane-report LANE_ODB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) scan-check scan-sim SCAN_ODB=$(BUILD)/6_final.odb || status=1; \
-	$(MAKE) reset-sim || status=1; \
+	$(MAKE) reset-sim reset-sim-netlist || status=1; \
 	$(MAKE) clock-report-final || status=1; \
 	$(MAKE) check-final || status=1; \
 	exit $$status

@@ -33,14 +33,18 @@ proc note {line} {
 }
 note "[file tail $odb], $source"
 
-# Latency of a register clock pin, from the path that it launches
+# Latency of a register clock pin at its active edge
+# With both corners loaded the timer keeps the latest arrival (SS, late
+# derate) and the earliest (FF, early derate), so SS reads the late and FF
+# the early latency.
 proc clock_latency {pin corner edge_time} {
-  set paths [find_timing_paths -from $pin -path_delay max -corner $corner]
-  if {[llength $paths] == 0} {
+  set edge [expr {$edge_time > 0 ? "fall" : "rise"}]
+  set kind [expr {$corner eq "ss" ? "max" : "min"}]
+  set arrival [get_property $pin arrival_${kind}_$edge]
+  if {$arrival eq ""} {
     return ""
   }
-  set first [lindex [get_property [lindex $paths 0] points] 0]
-  return [expr {[get_property $first arrival] - $edge_time}]
+  return [expr {$arrival - $edge_time}]
 }
 
 # Delay from a lane pin to the D pin of its capture flop
