@@ -52,7 +52,7 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
   -sink_clustering_enable -apply_ndr none -repair_clock_nets
 
 # Nets of an ungated tree that drive registers
-# Clock gates count as sequential cells, so they are left out here.
+# Clock gates and SRAMs count as sequential cells, so they are left out here.
 proc leaf_nets {root} {
   set leaves {}
   set nets [list $root]
@@ -62,7 +62,7 @@ proc leaf_nets {root} {
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
       set master [[$iterm getInst] getMaster]
-      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
         dict set leaves [$net getName] $net
       } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
         foreach output [[$iterm getInst] getITerms] {
@@ -168,7 +168,7 @@ foreach item $sram_buffers {
   set arrivals {}
   foreach iterm [$leaf getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$iterm getIoType] eq "INPUT" && [$master isSequential] && ![string match ICG* [$master getName]]} {
+    if {[$iterm getIoType] eq "INPUT" && [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
       lappend arrivals [slow_arrival $iterm]
     }
   }
