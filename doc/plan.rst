@@ -581,6 +581,18 @@ flops, with 120 ps of insertion from the pin, 20 ps of arrival spread at the
 capture flops and 30 ps of spread in the pin-to-flop data delays.
 ``fab_clk`` enters on the west edge and reaches both strips.
 
+The clock tree stage builds these structures as follows:
+
+* Every tree buffer is SLVT (BUFx4 to BUFx12f), and the flow swaps each clock
+  gate to ``ICGx2_ASAP7_75t_SL``. The gates sit between two buffer levels of
+  each gated branch, and the RVT gate of the wrapper cost about 45 ps at SS.
+* The SRAM clock pins are taken off the net before the tree is built. Each
+  SRAM then gets a buffer of its own beside its nearest register leaf, driven
+  from the net above that leaf and sized (BUFx2 to BUFx8) to the leaf's mean
+  arrival at SS.
+* Each lane's 38 capture flops are fenced in 10 x 3.24 um at the lane's pins
+  in the floorplan, and one BUFx6f from the lane clock pin drives them all.
+
 Clock gates stop idle logic. There is one per rotate pipe (enabled while an
 input or any stage is valid), one per bank unit (enabled one cycle ahead of
 any operation), and one for the output stage (enabled while its FIFO is not

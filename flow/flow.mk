@@ -115,11 +115,19 @@ $(BUILD)/5_route.odb: flow/route.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/5_1_gr
 	test -f $@
 
 # The ECO repairs what detailed routing left, on the routed database before fill
+# ECO=0 passes the routed database on unchanged, for a run whose ECO stopped.
+ECO ?= 1
+ifeq ($(ECO),0)
+$(BUILD)/5_2_eco.odb: $(BUILD)/5_route.odb
+	cp $< $@
+	@echo "eco: skipped (ECO=0), $@ is the routed database"
+else
 $(BUILD)/5_2_eco.odb: flow/eco.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/5_route.odb
 	rm -f $@
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_2_eco.log
 	$(call check_log,$(LOGS)/5_2_eco.log)
 	test -f $@
+endif
 
 $(BUILD)/6_final.odb: flow/finish.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/5_2_eco.odb
 	rm -f $@
