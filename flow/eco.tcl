@@ -118,89 +118,32 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Collect the nets of every new, moved, resized or reconnected cell
-set touched {}
-set moved {}
+# Count the cells placed anew
+set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [cell_state $inst]
-  if {[dict exists $before $name]} {
-    set old [dict get $before $name]
-    dict unset before $name
-    if {$old eq $now} continue
-    if {[lrange $old 0 2] ne [lrange $now 0 2]} {
-      lappend moved $inst
-    }
-  } else {
-    lappend moved $inst
-  }
-  foreach net [lindex $now 3] {
-    dict set touched $net 1
+  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange [cell_state $inst] 0 2]} {
+    incr moved
   }
 }
 
-# Add the nets that a removed buffer leaves behind
-foreach {name old} $before {
-  foreach net [lindex $old 3] {
-    if {$net ne "" && [$block findNet $net] ne "NULL"} {
-      dict set touched $net 1
-    }
-  }
-}
-
-# Add the nets of the cells beside each new, moved or resized cell
-# A cell that abuts an untouched pin can take its access point, and the router
-# stops with DRT-1231 once it rips up that pin's routed net. The nets of every
-# cell within a row height of a placed change are therefore rerouted as well.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  for {set row [expr {[$box yMin] / $row_height}]} {$row * $row_height < [$box yMax]} {incr row} {
-    dict lappend rows $row $inst
-  }
-}
-set neighbours {}
-foreach inst $moved {
-  set box [$inst getBBox]
-  set x_min [expr {[$box xMin] - $row_height}]
-  set x_max [expr {[$box xMax] + $row_height}]
-  set first [expr {[$box yMin] / $row_height - 1}]
-  set last [expr {([$box yMax] - 1) / $row_height + 1}]
-  for {set row $first} {$row <= $last} {incr row} {
-    if {![dict exists $rows $row]} continue
-    foreach other [dict get $rows $row] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < $x_min || [$other_box xMin] > $x_max || $other in $moved} continue
-      dict set neighbours [$other getName] $other
-    }
-  }
-}
-foreach other [dict values $neighbours] {
-  foreach iterm [$other getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-
-# Unroute the collected signal and clock nets
+# Unroute every signal and clock net
+# A partial reroute stopped twice on DRT-1231, at pins that no change had
+# touched but whose access point a new or moved cell had taken. With every
+# wire removed the router picks all access points afresh.
 set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$name eq "" || $net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
   incr rerouted
 }
-puts "eco: [llength $changed] new or resized cells, [llength $moved] placed anew, [dict size $neighbours] beside them"
+puts "eco: [llength $changed] new or resized cells, $moved placed anew"
 puts "eco: $rerouted nets to reroute"
 
-# Route the changed nets
+# Route every net again
 global_route -end_incremental
 detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
