@@ -19,3 +19,21 @@ module ICGx1_ASAP7_75t_R (GCLK, CLK, ENA, SE);
 
   assign GCLK = CLK & enable_latched;
 endmodule
+
+// The clock tree stage swaps every gate to this SLVT cell of twice the drive
+module ICGx2_ASAP7_75t_SL (GCLK, CLK, ENA, SE);
+  output GCLK;
+  input  CLK;
+  input  ENA;
+  input  SE;
+
+  reg enable_latched;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latched <= ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+endmodule
