@@ -15,6 +15,8 @@ Run  RTL         Stage reached       SS WNS (ps)  SS TNS (ps)  FF hold     Overf
 4    4281878     global route        -68.8 (1)    -125.4       -3.0        0         -      17,336      r03_clock_tree.rst
 5    4281878     detailed route      -9.3         -9.6         -5.4        0         0 (2)  17,336      r04, r05, r06
 7    4281878     ECO, stopped        -9.3         -9.6         -5.4        -         -      -           r07_first_eco.rst
+8    7de6871     clock tree (trial)  0.0          0            0.0         -         -      16,885      r08_clock_tree_rework.rst
+9    7de6871     sign-off (3)        -39.8        -184.0       +2.5        0         0      16,746      r09_clean_signoff.rst
 ===  ==========  ==================  ===========  ===========  ==========  ========  =====  ==========  ============================
 
 (1) The scan inputs of the two lane chains against the rising lane edge. The
@@ -25,3 +27,8 @@ corrected afterwards (lane chains begin at a falling-edge flop).
 marker outside the rules that stock blocks break, on 68 of 336 windows, and
 LVS passed (run 6, ``r06_first_signoff.rst``). Run 5's slack is the
 extracted timing of the finish stage, equal to sign-off's.
+
+(3) The whole ``make signoff`` from a clean checkout. Its ECO stopped on
+DRT-1231, so sign-off judged the routed database without it (``ECO=0``).
+Times are sign-off's own, FF hold included. Area is the flow's
+``report_design_area`` of cells and macros, as in the rows above.

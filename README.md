@@ -9,53 +9,69 @@ drained onto a 64-bit AXI4-Stream master and cleared behind the drain. A
 528-bit downlink bus passes through on its own clock. The block is flat in
 ASAP7 with `core_clk` at 1105.92 MHz.
 
-![Routed design, flops coloured by unit](runs/images/r05_final.png)
+![Routed design, flops coloured by unit](runs/images/r09_final.png)
 
-The picture is run 5's routed design (`runs/r05_finish.rst`), drawn by
-`scripts/layout_picture.py`: SRAMs in dark grey, bank units in red in the
-channels between the facing macro pairs, pass-through stages in the west and
-east strips, the output stage in the north band, pipe 0 in light blue and
-pipe 1 in dark blue. Flops are coloured by unit and other cells are grey.
+The picture is the routed design of run 9 (`runs/r09_clean_signoff.rst`),
+drawn by `scripts/layout_picture.py`: SRAMs in dark grey, bank units in red in
+the channels between the facing macro pairs, pass-through stages in the west
+and east strips, the output stage in the north band, the two rotate pipes in
+blue and the lane logic at the south edge. Flops are coloured by unit and
+other cells are grey.
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, the constraints and
-the flow to GDS are complete, and the first full layout has been routed and
-checked by `signoff` (run 6): every layout check, DRC and LVS pass, and
-slack stays open by a few picoseconds and clock and data slew on a few dozen
-pins. That layout was
-built from the RTL of commit 4281878, so the function and logic checks
-(gate simulation, equivalence, RTL comparison, crossings) were not run on
-it. The RTL is not frozen yet. Figures below name the commit and run that
-made them; runs are described in `runs/`.
+The design is not signed off. The RTL has been frozen since commit 7de6871:
+from there on, an RTL change needs a reason from a report, a review or a
+failing test. No run since asked for one. The clock gates are swapped to an
+SLVT cell in the clock tree stage, not in the RTL.
+
+One whole `make signoff` has run from a clean checkout (run 9). Its clone
+was pulled from commit 2c33277 up to 60d6aaa while it ran, and every stage
+whose script changed was run again, so its databases are those that 60d6aaa builds with `ECO=0`.
+All figures below come from that run.
+`signoff` gave SIGNOFF OPEN: 25 checks passed, among them gate simulation,
+equivalence, the RTL comparison, structure, crossings, clocks, every layout
+check, DRC and LVS. Slack (-39.8 ps setup at SS on 22 endpoints), slew (167
+pins at SS) and the one-section rate goal are open. The ECO stage that
+repairs the first two stopped on DRT-1231 in that run and was skipped with
+`make signoff ECO=0`. The ECO now reroutes the whole block after its repairs,
+and that version has not completed a run. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 | Target (specification) | Measured | Source | State |
 | --- | --- | --- | --- |
-| Sustained rate, 480 cycles per repetition | 477.3 | bench `+test=workload`, commit 7de6871 | met |
+| Sustained rate, 480 cycles per repetition | 477.3 | bench `+test=workload`, run 9 | met |
 | One-section occasions, 480 cycles per repetition | 847.8 | same run | open: one 839-cycle drain at a time |
-| Bench, 12 runs, bit-exact packets | 12 of 12 pass | `signoff run --only lock,design,bench,coverage,mutants`, 7de6871 | met |
-| Coverage, 90% of lines and branches | 100% and 100% | same run | met |
-| Mutants, 26 of 30 and 14 of 20 | 26 of 30, 18 of 20 | same run | met |
-| Cells, planned 48,000 (limit 96,000) | 77,262 | synthesis at 7de6871 | size corrected in the specification |
-| `core_clk` setup at SS, placed | +10.5 ps | CI flow, c911deb | met |
-| Setup at SS, routed and extracted | -9.3 ps on 2 endpoints | sign-off run 6 (RTL 4281878) | open: the first ECO stopped on DRT-1231 (run 7) |
-| Hold at SS and FF, routed | -2.1 ps, -5.4 ps on 2 and 4 scan hops | sign-off run 6 | open: the first ECO stopped on DRT-1231 (run 7) |
-| Shift mode setup and hold | +529 ps setup, -5.4 ps hold at FF | sign-off run 6 | hold open |
-| Utilization 52%, aspect 1.3 | 52% at floorplan, 56.0% routed; 1.30 | runs 2 to 6 | met |
-| `core_clk` skew 80 ps, insertion 350 ps | 158.6 ps, 449.6 ps at SS | clock report, run 3 | open |
-| Lane insertion 120 ps | 208.4 ps (A), 313.7 ps (B) at SS | run 3 | open |
-| Lane clock arrival spread 20 ps | 38.7 ps (A), 76.2 ps (B) at SS | run 3 | open |
-| Lane data delay spread 30 ps | 27.2 ps (A), 59.1 ps (B) at SS | run 3 | lane A met, lane B open |
-| Lane window, every bit at SS and FF | worst setup 91.9 ps, hold 28.5 ps | `make lane-report`, run 5 | met |
-| Clock slew at registers, 60 ps at TT | 87.5 ps on lane B capture flops | sign-off run 6 | open |
-| SLVT at most 35% of cells | 0.3% | run 5 | met |
-| Routing on M1 to M7 | signals on M2 to M7 | sign-off run 6 | met |
-| Static IR drop 3% per rail | 0.92% | sign-off run 6 | met |
-| DRC and LVS | pass (DRC on 68 of 336 windows) | sign-off run 6 | met |
-| Scan shift through eight chains | pass on the routed netlist | `make scan-sim`, run 5 | met |
-| Four-state reset simulation | not written | | open |
+| Bench, 12 runs, bit-exact packets | all pass on the RTL (18 of 18 items) and on both netlists (24 of 24) | sign-off, run 9 | met |
+| Coverage, 90% of lines and branches | 100% and 100% | sign-off, run 9 | met |
+| Mutants, 85% of 30 and 70% of 20 | 86.7% and 90% | sign-off, run 9 | met |
+| Cells, planned 48,000 (limit 96,000) | 77,254 synthesized | run 9 | size corrected in the specification |
+| Setup at SS, routed and extracted | -39.8 ps on 22 endpoints | sign-off, run 9 | open: ECO skipped |
+| Setup at TT and FF | +108.5 ps, +113.6 ps | sign-off, run 9 | met |
+| Hold at SS, TT and FF | +19.5 ps, +9.9 ps, +2.5 ps | sign-off, run 9 | met |
+| Shift mode setup and hold | +566.4 ps setup at SS, +2.5 ps hold at FF | sign-off, run 9 | met |
+| Slew within Liberty's limits | 167 pins over at SS, worst 423.2 ps | sign-off, run 9 | open: ECO skipped |
+| Utilization 52% | 53% placed, 55.3% routed | `make check-final`, run 9 | open on the routed layout |
+| Aspect 1.3 tall to 1 wide | 1.30 | `make check-final`, run 9 | met |
+| `core_clk` skew 80 ps | 83.5 ps at SS, 53.9 ps at FF | `make clock-report-final`, run 9 | open at SS |
+| `core_clk` insertion 350 ps | 313.1 ps at SS | same | met |
+| Lane insertion 120 ps | 63.6 ps (A), 64.8 ps (B) at SS | same | met |
+| Lane clock arrival spread 20 ps | 5.5 ps (A), 4.1 ps (B) at SS | same | met |
+| Lane data delay spread 30 ps | 4.9 ps (A), 6.0 ps (B) at SS | same | met |
+| Lane window, every bit at SS and FF | worst setup 107.5 ps, hold 88.7 ps | `make lane-report`, run 9 | met |
+| Clock slew at registers, 60 ps at TT | 34.4 ps | sign-off, run 9 | met |
+| SLVT at most 35% of cells | 2.5% | `make check-final`, run 9 | met |
+| Routing on M1 to M7 | signals on M2 to M7 | sign-off and `make check-final`, run 9 | met |
+| Static IR drop 3% per rail | 1.22% | sign-off, run 9 | met |
+| Power | 96.4 mW (SRAMs 49.0 mW, an estimate) | sign-off, run 9 | recorded |
+| DRC and LVS | pass (DRC on 68 of 336 windows) | sign-off, run 9 | met |
+| Scan shift through eight chains | pass on the routed netlist | `make scan-sim`, run 9 at commit 1323ef2 | met |
+| Four-state reset simulation | pass on the RTL and the routed netlist | `make reset-sim reset-sim-netlist`, run 9 at 1323ef2 | met |
 
-The open items with their figures are listed in `signoff/pending`.
+Figures that rest on the SRAM's typical-only timing view or its power
+estimate are estimates. The scan and reset simulations of the netlist first
+stopped at compile in run 9, because the swapped clock gate had no model.
+They passed on the same netlist once commit 1323ef2 added it.
 
 ## Using the repository
 
@@ -64,22 +80,33 @@ The test command, which CI runs from a clean checkout:
     make ci
 
 It regenerates the sine table and the bench vectors and checks that they are
-unchanged, runs the reference model's tests, runs `signoff run
-signoff/prach_combiner.toml --only lock,design,bench,coverage,mutants`,
-runs the flow through placement, runs `signoff run --early` on the placed
-database, and holds the placed design to the floorplan and scan targets with
-`scripts/check_floorplan.tcl` and `scripts/check_scan.tcl`. It takes about 40
-minutes on 8 threads.
+unchanged, runs the reference model's tests, runs the four-state reset
+simulation on the RTL and on a copy with one reset removed (which must fail),
+runs `signoff run signoff/prach_combiner.toml --only
+lock,design,bench,coverage,mutants`, runs the flow through placement, runs
+`signoff run --early` on the placed database, and holds the placed design to
+the floorplan and scan targets with `scripts/check_floorplan.tcl` and
+`scripts/check_scan.tcl`. It takes about 40 minutes on 8 threads.
+
+The whole sign-off, which takes about three hours on 8 threads:
+
+    make signoff NUM_CORES=8
+
+It builds the layout to GDS, ECO included (`ECO=0` passes the routed database
+on without it), runs the whole `signoff run`, and then the lane report, the
+scan check and shift simulation, the reset simulation on the RTL and the
+routed netlist, the clock report on the extracted layout and
+`scripts/check_floorplan.tcl` on the routed layout. It fails if any of them
+fails. Add `SIGNOFF_FLAGS=--record` to write `runs/signoff.csv`.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`,
-`route`, `finish`, `eco`, `gds` (one checkpoint each under
-`build/prach_combiner/`), `make picture`, `make scan-sim` (shifts a pattern
-through every chain of the stitched netlist), `make clock-report`,
-`make lane-report` (setup and hold of every lane bit at SS and FF, one
-corner a session).
+`route`, `eco`, `finish`, `gds` (one checkpoint each under
+`build/prach_combiner/`), `make picture`, `make clock-report` (on the tree,
+from placement parasitics), `make lane-report` (setup and hold of every lane
+bit at SS and FF, one corner a session).
 
 Required tools, as installed on the machine: Yosys with `read_slang`,
-OpenROAD and OpenSTA, Verilator, KLayout, Python 3 with pytest, the ASAP7
+OpenROAD and OpenSTA, Verilator, Icarus Verilog 13, KLayout, Python 3 with pytest, the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the `signoff` command,
 which is the project's sign-off. Only `SIGNOFF PASS` from it counts as signed
 off.
@@ -95,6 +122,7 @@ off.
 | `model/`, `tests/model/` | the Python reference model and its tests |
 | `tests/cases/` | bench vectors, generated by `scripts/gen_cases.py` from the model |
 | `tests/scan/` | the scan shift bench |
+| `tests/reset/` | the four-state reset bench, its Icarus syntax patch and the bad input |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
 | `scripts/` | the project's own checks and reports |
