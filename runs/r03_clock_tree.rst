@@ -16,6 +16,11 @@ Clock figures, from ``scripts/clock_report.tcl`` on the tree database::
    rxa ss: insertion 208.4 ps (target 120), arrival spread 38.7 ps (target 20), data delay spread 27.2 ps (target 30)
    rxb ss: insertion 313.7 ps (target 120), arrival spread 76.2 ps (target 20), data delay spread 59.1 ps (target 30)
 
+The lane figures above were measured from the capture flops' outputs, so
+they include clock-to-output. The clock report has since measured latency at
+the clock pin (run 9), and these four lines are not comparable with later
+ones.
+
 The latest ``core_clk`` sink is the clock pin of bank 4's SRAM (449.6 ps),
 on a leaf whose driver is 17.8 um away. Hanging a macro's pin on an existing
 leaf adds its load and a long wire to that leaf, so the SRAMs became the

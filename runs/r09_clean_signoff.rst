@@ -112,6 +112,12 @@ added (commit 1323ef2), both passed on the same netlist: all eight chains
 shifted with no mismatch and no unknown bit, and no control output was
 unknown after reset.
 
+The reset simulation cannot see a missing reset on a register that reloads a
+defined value from a reset register within the minimum reset length. With
+the reset of the east pass-through control stage removed, it still passed,
+since that stage takes 0 from the reset west stage within two edges. Such a
+fault is left to the mutants of sign-off.
+
 The fill stage ran twice more in the same folder, ahead of the scan check and
 of the floorplan check, because a second make, started there by hand for the
 layout picture, had removed the ECO checkpoint. Each time the fill stage
