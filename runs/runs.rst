@@ -17,6 +17,7 @@ Run  RTL         Stage reached       SS WNS (ps)  SS TNS (ps)  FF hold     Overf
 7    4281878     ECO, stopped        -9.3         -9.6         -5.4        -         -      -           r07_first_eco.rst
 8    7de6871     clock tree (trial)  0.0          0            0.0         -         -      16,885      r08_clock_tree_rework.rst
 9    7de6871     sign-off (3)        -39.8        -184.0       +2.5        0         0      16,746      r09_clean_signoff.rst
+10   7de6871     ECO (4)             0.0          0            0.0         -         0      -           r10_eco_full_reroute.rst
 ===  ==========  ==================  ===========  ===========  ==========  ========  =====  ==========  ============================
 
 (1) The scan inputs of the two lane chains against the rising lane edge. The
@@ -32,3 +33,6 @@ extracted timing of the finish stage, equal to sign-off's.
 DRT-1231, so sign-off judged the routed database without it (``ECO=0``).
 Times are sign-off's own, FF hold included. Area is the flow's
 ``report_design_area`` of cells and macros, as in the rows above.
+
+(4) The ECO on run 9's routed database, with the whole block rerouted, from
+its own extraction. Fill and sign-off have not run on it.

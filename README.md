@@ -34,8 +34,10 @@ equivalence, the RTL comparison, structure, crossings, clocks, every layout
 check, DRC and LVS. Slack (-39.8 ps setup at SS on 22 endpoints), slew (167
 pins at SS) and the one-section rate goal are open. The ECO stage that
 repairs the first two stopped on DRT-1231 in that run and was skipped with
-`make signoff ECO=0`. The ECO now reroutes the whole block after its repairs,
-and that version has not completed a run. Every miss stands in
+`make signoff ECO=0`. The ECO now reroutes the whole block after its repairs. On run
+9's routed database that version met setup and hold at SS and FF and left no
+slew pin over its limit, with no router violation (run 10, from its own
+extraction), but fill and sign-off have not run on its result. Every miss stands in
 `signoff/pending` with its figure and cause.
 
 | Target (specification) | Measured | Source | State |
