@@ -18,6 +18,7 @@ Run  RTL         Stage reached       SS WNS (ps)  SS TNS (ps)  FF hold     Overf
 8    7de6871     clock tree (trial)  0.0          0            0.0         -         -      16,885      r08_clock_tree_rework.rst
 9    7de6871     sign-off (3)        -39.8        -184.0       +2.5        0         0      16,746      r09_clean_signoff.rst
 10   7de6871     ECO (4)             0.0          0            0.0         -         0      -           r10_eco_full_reroute.rst
+11   7de6871     sign-off (5)        +6.1         0            +4.5        -         0      16,754      r10_eco_full_reroute.rst
 ===  ==========  ==================  ===========  ===========  ==========  ========  =====  ==========  ============================
 
 (1) The scan inputs of the two lane chains against the rising lane edge. The
@@ -36,3 +37,5 @@ Times are sign-off's own, FF hold included. Area is the flow's
 
 (4) The ECO on run 9's routed database, with the whole block rerouted, from
 its own extraction. Fill and sign-off have not run on it.
+
+(5) Fill and sign-off of run 10's database, with sign-off's times.

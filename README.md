@@ -27,32 +27,31 @@ SLVT cell in the clock tree stage, not in the RTL.
 
 One whole `make signoff` has run from a clean checkout (run 9). Its clone
 was pulled from commit 2c33277 up to 60d6aaa while it ran, and every stage
-whose script changed was run again, so its databases are those that 60d6aaa builds with `ECO=0`.
-All figures below come from that run.
-`signoff` gave SIGNOFF OPEN: 25 checks passed, among them gate simulation,
-equivalence, the RTL comparison, structure, crossings, clocks, every layout
-check, DRC and LVS. Slack (-39.8 ps setup at SS on 22 endpoints), slew (167
-pins at SS) and the one-section rate goal are open. The ECO stage that
-repairs the first two stopped on DRT-1231 in that run and was skipped with
-`make signoff ECO=0`. The ECO now reroutes the whole block after its repairs. On run
-9's routed database that version met setup and hold at SS and FF and left no
-slew pin over its limit, with no router violation (run 10, from its own
-extraction), but fill and sign-off have not run on its result. Every miss stands in
-`signoff/pending` with its figure and cause.
+whose script changed was run again, so its databases are those that 60d6aaa
+builds with `ECO=0`. Its ECO stopped on DRT-1231, and `signoff` gave SIGNOFF
+OPEN with slack (-39.8 ps setup at SS), slew (167 pins) and the one-section
+rate goal open. The ECO now reroutes the whole block after its repairs. Run
+on run 9's routed database with 4 threads (run 10), then filled and signed
+off in the same clone at commit 23933f3 (run 11), it passed slack and
+electrical in every item: 25 checks passed and the one-section rate goal is
+the only open item. That verdict read SIGNOFF FAIL, because signoff/pending
+still listed slack and electrical; both rows have since been removed. make
+runs the ECO with 8 threads, and that run has not been made yet. Figures
+below are from run 11 where it measured them, and from run 9 otherwise.
 
 | Target (specification) | Measured | Source | State |
 | --- | --- | --- | --- |
-| Sustained rate, 480 cycles per repetition | 477.3 | bench `+test=workload`, run 9 | met |
+| Sustained rate, 480 cycles per repetition | 477.3 | bench `+test=workload`, run 11 | met |
 | One-section occasions, 480 cycles per repetition | 847.8 | same run | open: one 839-cycle drain at a time |
-| Bench, 12 runs, bit-exact packets | all pass on the RTL (18 of 18 items) and on both netlists (24 of 24) | sign-off, run 9 | met |
+| Bench, 12 runs, bit-exact packets | all pass on the RTL (18 of 18 items) and on both netlists (24 of 24) | sign-off, run 11 | met |
 | Coverage, 90% of lines and branches | 100% and 100% | sign-off, run 9 | met |
 | Mutants, 85% of 30 and 70% of 20 | 86.7% and 90% | sign-off, run 9 | met |
 | Cells, planned 48,000 (limit 96,000) | 77,254 synthesized | run 9 | size corrected in the specification |
-| Setup at SS, routed and extracted | -39.8 ps on 22 endpoints | sign-off, run 9 | open: ECO skipped |
-| Setup at TT and FF | +108.5 ps, +113.6 ps | sign-off, run 9 | met |
-| Hold at SS, TT and FF | +19.5 ps, +9.9 ps, +2.5 ps | sign-off, run 9 | met |
-| Shift mode setup and hold | +566.4 ps setup at SS, +2.5 ps hold at FF | sign-off, run 9 | met |
-| Slew within Liberty's limits | 167 pins over at SS, worst 423.2 ps | sign-off, run 9 | open: ECO skipped |
+| Setup at SS, routed and extracted | +6.1 ps (-39.8 ps in run 9 without the ECO) | sign-off, run 11 | met |
+| Setup at TT and FF | +108.5 ps, +113.5 ps | sign-off, run 11 | met |
+| Hold at SS, TT and FF | +20.2 ps, +11.2 ps, +4.5 ps | sign-off, run 11 | met |
+| Shift mode setup and hold | +566.0 ps setup at SS, +4.5 ps hold at FF | sign-off, run 11 | met |
+| Slew within Liberty's limits | no pin over (167 in run 9 without the ECO) | sign-off, run 11 | met |
 | Utilization 52% | 53% placed, 55.3% routed | `make check-final`, run 9 | open on the routed layout |
 | Aspect 1.3 tall to 1 wide | 1.30 | `make check-final`, run 9 | met |
 | `core_clk` skew 80 ps | 83.5 ps at SS, 53.9 ps at FF | `make clock-report-final`, run 9 | open at SS |
@@ -61,12 +60,12 @@ extraction), but fill and sign-off have not run on its result. Every miss stands
 | Lane clock arrival spread 20 ps | 5.5 ps (A), 4.1 ps (B) at SS | same | met |
 | Lane data delay spread 30 ps | 4.9 ps (A), 6.0 ps (B) at SS | same | met |
 | Lane window, every bit at SS and FF | worst setup 107.5 ps, hold 88.7 ps | `make lane-report`, run 9 | met |
-| Clock slew at registers, 60 ps at TT | 34.4 ps | sign-off, run 9 | met |
+| Clock slew at registers, 60 ps at TT | 32.6 ps | sign-off, run 11 | met |
 | SLVT at most 35% of cells | 2.5% | `make check-final`, run 9 | met |
 | Routing on M1 to M7 | signals on M2 to M7 | sign-off and `make check-final`, run 9 | met |
-| Static IR drop 3% per rail | 1.22% | sign-off, run 9 | met |
-| Power | 96.4 mW (SRAMs 49.0 mW, an estimate) | sign-off, run 9 | recorded |
-| DRC and LVS | pass (DRC on 68 of 336 windows) | sign-off, run 9 | met |
+| Static IR drop 3% per rail | 1.22% | sign-off, run 11 | met |
+| Power | 96.4 mW (SRAMs 49.0 mW in run 9, an estimate) | sign-off, run 11 | recorded |
+| DRC and LVS | pass (DRC on 68 of 336 windows) | sign-off, run 11 | met |
 | Scan shift through eight chains | pass on the routed netlist | `make scan-sim`, run 9 at commit 1323ef2 | met |
 | Four-state reset simulation | pass on the RTL and the routed netlist | `make reset-sim reset-sim-netlist`, run 9 at 1323ef2 | met |
 
