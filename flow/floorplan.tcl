@@ -45,18 +45,29 @@ if {[llength $macros] != 8} {
   error "floorplan: expected 8 SRAM macros, found [llength $macros]"
 }
 
-# Size the core for 52% utilization, 1.3 tall to 1 wide
+# Size the core for 52% utilization of the routed design, 1.3 tall to 1 wide
+# Scan stitching, the clock tree, hold and repair cells grow the cell area
+# after this point. The growth factors are the specification's, measured from
+# this sum to the placed and to the routed design.
 set utilization 0.52
 set aspect 1.3
+set global_growth 1.030
+set placed_growth 1.036
+set routed_growth 1.10
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_area [expr {($routed_growth * $cell_area + $macro_area) / $utilization}]
 set core_width [expr {$site_width * round(sqrt($core_area / $aspect) / $site_width)}]
 set core_height [expr {$row_height * round($aspect * $core_width / $row_height)}]
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+puts [format "floorplan: die %.3f x %.3f um (%.0f um2), core %.3f x %.3f um" $die_width $die_height \
+  [expr {$die_width * $die_height}] $core_width $core_height]
+puts [format "floorplan: predicted utilization %.1f%% at global placement, %.1f%% placed, %.1f%% routed" \
+  [expr {100.0 * ($global_growth * $cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100.0 * ($placed_growth * $cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100.0 * ($routed_growth * $cell_area + $macro_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

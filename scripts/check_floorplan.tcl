@@ -74,7 +74,31 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $used / $core_area}]
-result utilization [expr {abs($utilization - 52.0) <= 3.0}] [format "%.1f%% of the core (target 52 +/- 3)" $utilization]
+
+# Hold a routed layout to 52% and an earlier one to the sizing's prediction
+# The floorplan sizes the core for the routed design from the synthesized
+# cell area and a growth factor for each stage, which are read from its script.
+set stage [expr {[info exists ::env(FLOORPLAN_STAGE)] ? $::env(FLOORPLAN_STAGE) : "placed"}]
+if {$stage ni {global placed routed}} {
+  puts "check_floorplan: FAIL, FLOORPLAN_STAGE '$stage' is not global, placed or routed"
+  exit 1
+}
+set floorplan_script [read [open flow/floorplan.tcl]]
+foreach factor {global_growth placed_growth routed_growth utilization} {
+  if {![regexp -line "^set $factor (\\S+)" $floorplan_script -> sizing($factor)]} {
+    puts "check_floorplan: FAIL, $factor not found in flow/floorplan.tcl"
+    exit 1
+  }
+}
+set macro_area 0.0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
+}
+set synthesized [expr {($sizing(utilization) * $core_area - $macro_area) / $sizing(routed_growth)}]
+set target [expr {100.0 * ($sizing(${stage}_growth) * $synthesized + $macro_area) / $core_area}]
+result utilization [expr {abs($utilization - $target) <= 2.0}] \
+  [format "%.1f%% of the core, %s (target %.1f +/- 2)" $utilization $stage $target]
 set logic_cells [expr {[dict get $vt_counts L] + [dict get $vt_counts R] + [dict get $vt_counts SL]}]
 set slvt_share [expr {100.0 * [dict get $vt_counts SL] / max($logic_cells, 1)}]
 result slvt_share [expr {$slvt_share <= 35.0}] [format "%.1f%% of %d cells are SLVT (at most 35)" $slvt_share $logic_cells]
@@ -126,7 +150,13 @@ foreach macro $macros {
     }
   }
 }
-result keep_out [expr {$intruders == 0 && $row_intruders == 0}] "$intruders cells and $row_intruders rows inside the 2 um halos"
+# Global placement is not legal yet, so only the rows are judged there.
+if {$stage eq "global"} {
+  result keep_out [expr {$row_intruders == 0}] \
+    "$row_intruders rows inside the 2 um halos ($intruders cells there, not judged before legalization)"
+} else {
+  result keep_out [expr {$intruders == 0 && $row_intruders == 0}] "$intruders cells and $row_intruders rows inside the 2 um halos"
+}
 
 # Pass-through pins across the macro field
 set field_bottom 1e9

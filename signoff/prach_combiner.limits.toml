@@ -99,3 +99,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_repetition"
 max = 480
+
+# outline: the routed design's cells and macros (16,754 um2) fill 52% of the core at 1.3 tall to 1 wide,
+# which gives a die of about 159.6 x 206.8 um; the bounds allow 52% +/- about 1.7 points
+[[goal]]
+figure = "die_area_um2"
+min = 32000
+max = 34000
