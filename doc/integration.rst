@@ -1,0 +1,532 @@
+==========================
+prach_combiner integration
+==========================
+
+``prach_combiner`` is handed over as a hardened ASAP7 block. It is flat, with
+one level of the same name, and it contains the eight ``fakeram_256x64`` SRAMs
+of the accumulator. Its signals route on M2 to M7 and its supply pins are
+straps on M7. Your routing and grid can cross the block only on M8 and M9. The
+lanes and credits leave the south edge, the AXI4-Stream master and
+``core_clk`` the north edge, and the 528-bit pass-through bus crosses from the
+west edge to the east edge at the height of the macro field. What the ports
+carry is given in *prach_combiner interface*, and the design in
+*prach_combiner specification*.
+
+The block is not signed off yet (see `Open items`_). Figures in this guide
+come from two runs of the flow, and each names its run. Run 11 is the sign-off
+of the ECO database, and its routed database is the one that the pin tables
+describe. Run 9 is the last run in which the project's own scripts (lane
+report, clock report, scan and reset simulations) ran on a routed layout. The
+two layouts differ only by the ECO, which added or resized 50 cells and
+rerouted the signal nets (*ECO with a whole-block reroute*).
+
+Outline and pins
+================
+
+The die size follows from the synthesized cell area at 52% utilization and
+1.3 tall to 1 wide (*prach_combiner specification*, Die size). The outline
+therefore changes with the cell area. The specification's outline goal is now a die of
+32,000 to 34,000 um2, which run 11's outline misses. The next run will
+therefore have a larger die, and the pins will move with it, because the
+floorplan places the pins relative to the core and the macro field. When that
+run's routed database exists, regenerate the tables of this guide from it and
+commit them:
+
+.. code-block:: text
+
+   make pin-table PIN_RUN="run 12"
+
+``PIN_ODB`` selects another database (the default is
+``build/prach_combiner/6_final.odb``). ``make pin-table-bad`` raises one east
+pass-through pin by one track in a copy of the database, and passes only if
+the generator refuses that copy.
+
+.. begin generated outline
+
+The tables marked as generated are written by ``scripts/pin_table.tcl``
+(``make pin-table``) from ``6_final.odb`` of run 11 (SHA-256
+17c4ef60310afbc6). Regenerate them with the script rather than edit them.
+
+.. table:: Outline, run 11 (generated)
+
+   ===================  =======================================
+   Figure               Value
+   ===================  =======================================
+   die, width x height  154.872 x 200.610 um
+   die area             31,068.9 um2
+   aspect               1.295 tall to 1 wide
+   core box             (1.080, 1.080) to (153.792, 199.530) um
+   signal pins          63 south, 85 north, 530 west, 528 east
+   ===================  =======================================
+
+.. end generated outline
+
+Positions are pin centres in um from the lower-left corner of the die, x
+along the south and north edges and y along the west and east edges. The rows
+follow each edge from west to east or from south to north.
+
+.. begin generated pins
+
+.. table:: Signal pins, run 11 (generated)
+
+   =====  ====  =======================  ===  ======  =========  =======  ===============
+   Edge   Pins  Ports                    Dir  Layer   From (um)  To (um)  Mean pitch (um)
+   =====  ====  =======================  ===  ======  =========  =======  ===============
+   South  9     ``rxa_data[0:8]``        in   M5      35.820     38.892   0.384
+   South  1     ``rxa_clk``              in   M5      39.276     39.276
+   South  1     ``rxa_frame``            in   M5      39.660     39.660
+   South  9     ``rxa_data[9:17]``       in   M5      40.044     43.116   0.384
+   South  1     ``rxa_rst_n``            in   M5      43.500     43.500
+   South  1     ``rxa_credit``           out  M5      43.884     43.884
+   South  1     ``rxa_ready``            out  M5      44.268     44.268
+   South  8     ``scan_in[0:7]``         in   M5      74.364     77.052   0.384
+   South  1     ``scan_en``              in   M5      77.436     77.436
+   South  8     ``scan_out[0:7]``        out  M5      77.820     80.508   0.384
+   South  9     ``rxb_data[0:8]``        in   M5      112.140    115.212  0.384
+   South  1     ``rxb_clk``              in   M5      115.596    115.596
+   South  1     ``rxb_frame``            in   M5      115.980    115.980
+   South  9     ``rxb_data[9:17]``       in   M5      116.364    119.436  0.384
+   South  1     ``rxb_rst_n``            in   M5      119.820    119.820
+   South  1     ``rxb_credit``           out  M5      120.204    120.204
+   South  1     ``rxb_ready``            out  M5      120.588    120.588
+   North  8     ``m_axis_tuser[0:7]``    out  M5      52.956     56.316   0.480
+   North  8     ``m_axis_tkeep[0:7]``    out  M5      56.796     60.156   0.480
+   North  1     ``m_axis_tlast``         out  M5      60.636     60.636
+   North  1     ``m_axis_tvalid``        out  M5      61.116     61.116
+   North  1     ``m_axis_tready``        in   M5      61.596     61.596
+   North  32    ``m_axis_tdata[0:31]``   out  M5      62.076     76.956   0.480
+   North  1     ``core_clk``             in   M5      77.436     77.436
+   North  1     ``core_rst_n``           in   M5      77.916     77.916
+   North  32    ``m_axis_tdata[32:63]``  out  M5      78.396     93.276   0.480
+   West   1     ``fab_rst_n``            in   M4      83.340     83.340
+   West   1     ``fab_clk``              in   M4      84.300     84.300
+   West   512   ``pt_in_data[0:511]``    in   M4, M6  85.404     176.400  0.178
+   West   16    ``pt_in_ctrl[0:15]``     in   M4, M6  176.556    179.216  0.177
+   East   512   ``pt_out_data[0:511]``   out  M4, M6  85.404     176.400  0.178
+   East   16    ``pt_out_ctrl[0:15]``    out  M4, M6  176.556    179.216  0.177
+   =====  ====  =======================  ===  ======  =========  =======  ===============
+
+Each signal pin is a rectangle 0.400 um deep from the die edge and 0.024 um
+(M4), 0.024 um (M5) or 0.032 um (M6) wide. ``rxa_clk``, ``rxa_frame`` and
+``rxa_data`` span 7.296 um (x = 35.820 to 43.116 um), and ``rxb_clk``,
+``rxb_frame`` and ``rxb_data`` span 7.296 um (x = 112.140 to 119.436 um).
+
+.. end generated pins
+
+Each lane's clock, frame and data pins lie together, with the clock in the
+middle, so that you can route them as one matched group from the engine.
+
+Pass-through abutment
+=====================
+
+The pass-through word is ``{pt_in_ctrl, pt_in_data}``, 528 bits. Bit 0
+(``pt_in_data[0]``) is the southmost pin and ``pt_in_ctrl[15]`` the
+northmost, which is the bit order of both neighbours. Each ``pt_out`` bit
+leaves the east edge at the height and on the layer of the same ``pt_in``
+bit. A west neighbour whose east edge carries the same map, and an east
+neighbour whose west edge does, therefore abut without a crossing. The
+generator checks this on each database it reads and writes no table when a
+pair is off:
+
+.. begin generated passthrough
+
+The 528 east pins lie at the heights of their west pins on the same layers
+(largest difference 0.000 um), and the heights ascend from ``pt_in_data[0]``
+at y = 85.404 um to ``pt_in_ctrl[15]`` at y = 179.216 um. Even bits are on M4
+and odd bits on M6.
+
+.. end generated passthrough
+
+The bus takes exactly two ``fab_clk`` cycles. The west stage registers
+``pt_in`` at edge n, the east stage registers the west stage at edge n + 1,
+and ``pt_out`` holds the word until edge n + 2, where the east neighbour
+captures it. There is no other logic on the bus. The bench checks this
+latency in each of its runs, and all of them passed on the RTL and on both
+netlists in the sign-off of run 11.
+
+During a ``fab_rst_n`` reset both stages hold their control bits at 0, so
+``pt_out_ctrl`` reads 0 from the second ``fab_clk`` edge of the reset. The
+data bits are not reset and keep passing. Both neighbours' boundary registers
+must be clocked at the block's mean ``fab_clk`` arrival (see Clocks_), because
+the 45% budgets on both sides count from it.
+
+Power grid
+==========
+
+The block's grid has M1 and M2 rails along the cell rows, M5 and M6 straps
+across the core, M5 straps over each SRAM that reach its M4 supply pins, and
+M7 straps that are the block's supply pins. The M7 straps run north to south
+in VDD and VSS pairs across the width of the core:
+
+.. begin generated supply
+
+.. table:: Supply pins, run 11 (generated)
+
+   ===  =====  ======  ==========  ============  ===========  ===============  ================
+   Net  Layer  Straps  Width (um)  First x (um)  Last x (um)  Mean pitch (um)  y (um)
+   ===  =====  ======  ==========  ============  ===========  ===============  ================
+   VDD  M7     14      0.544       3.752         144.152      10.800           1.071 to 199.539
+   VSS  M7     14      0.544       3.080         143.480      10.800           1.071 to 199.539
+   ===  =====  ======  ==========  ============  ===========  ===============  ================
+
+.. end generated supply
+
+Connect every M7 strap to your grid, with a via stack from your M8 straps
+(horizontal in ASAP7) at each crossing. Sign-off took all 14 straps of each net
+as ideal supplies, and the drop below holds only while all of them are fed.
+
+The specification's static IR-drop limit is 3% per rail. Sign-off measured
+the block's own grid, from its M7 straps to the cell rails, at 0.7 V with the
+power of the sustained workload at TT. Because the drops of the block and of
+the top add, the block's measured drop is its share of the 3%, and the rest is
+left for your grid from its supply to the block's straps.
+
+====  =========================  ================
+Rail  Block's own drop (run 11)  Left for the top
+====  =========================  ================
+VDD   1.17% (8.21 mV)            1.83% (12.79 mV)
+VSS   1.22% (8.51 mV)            1.78% (12.49 mV)
+====  =========================  ================
+
+The worst point of both rails is a clock buffer of rotate pipe 1 near
+(142.5, 122.9) um. The block draws 96.4 mW in that run (about 138 mA at
+0.7 V), of which 49.0 mW is the SRAMs' share. Because the SRAM power rests on
+the SRAM model and on the specification's 3 mW per SRAM, the power and both
+drops are estimates. Note that the installed ASAP7 platform gives M8 and M9 no
+resistance, and OpenROAD's drop analysis stops on such a grid (PSM-0021), so
+you must plan another way to measure your share.
+
+Clocks
+======
+
+The four clocks are asynchronous to each other, and the block assumes no
+phase between them. ``core_clk`` must come from the sample-rate PLL at nine
+times 122.88 MHz, because the design's rates are counted in its cycles.
+The jitter of each clock at its pin must fit in the setup uncertainty that the
+block was closed with. In the shift mode all four clocks run at 10 ns
+(100 MHz) from their own pins, with 300 ps of setup uncertainty.
+
+============  =====  ==========================  =====  ===============  ========================  =============
+Clock         Pin    Period                      Shift  Setup / hold     Mean register arrival,    Port register
+                                                        uncertainty      SS / TT / FF (run 11)     spread at SS
+============  =====  ==========================  =====  ===============  ========================  =============
+``core_clk``  north  0.9042 ns (1105.92 MHz)     10 ns  27.2 ps / 8 ps   269.4 / 205.0 / 171.6 ps  8.8 ps
+``fab_clk``   west   1.0 ns                      10 ns  30 ps / 8 ps     191.6 / 147.3 / 126.2 ps  9.8 ps
+``rxa_clk``   south  2.0 ns, data on both edges  10 ns  30 ps / 8 ps     see `Lane window`_        see `Lane window`_
+``rxb_clk``   south  2.0 ns, data on both edges  10 ns  30 ps / 8 ps     see `Lane window`_        see `Lane window`_
+============  =====  ==========================  =====  ===============  ========================  =============
+
+Source latency
+--------------
+
+The port budgets of ``core_clk`` and ``fab_clk`` count from the mean arrival
+of the clock at the block's registers, not from its pin. Clock the registers on
+your side of these ports at that time. The block's clock pin is then a sink
+that your tree must reach earlier than your own registers by the mean arrival
+in the table (269.4 ps for ``core_clk`` at SS), so give your clock tree builder
+that figure as the insertion delay of the pin. Any difference between the two
+comes out of your share of the port budget. The block's port registers lie
+within 10 ps of the mean at SS, TT and FF (run 11), and the mean stands for each
+of them.
+
+Lane window
+-----------
+
+``rxa_clk`` and ``rxb_clk`` are forwarded with their data, and the block needs
+no latency for them. It needs the window at its pins instead. Each data and
+frame bit must be valid from 150 ps before to 150 ps after each edge of its
+lane clock, measured at the block's pins, which is an input delay of 0.150 ns
+minimum and 0.850 ns maximum on both edges. The cross-die route has used the
+rest of each 1,000 ps interval. Your route from the engine must deliver the
+whole window at the pins.
+
+Inside the block one BUFx6f buffer drives a lane's 38 capture flops from its
+clock pin, and the data paths are matched to it. The margins below are what
+is left inside the block when the data just meets the window, not extra room
+for your route.
+
+====================================  ======  ================  ================
+Figure (run 9)                        Target  SS, lane A / B    FF, lane A / B
+====================================  ======  ================  ================
+clock insertion from the pin          120 ps  63.6 / 64.8 ps    29.2 / 29.0 ps
+arrival spread at the capture flops   20 ps   5.5 / 4.1 ps      3.0 / 2.0 ps
+spread of pin-to-flop data delays     30 ps   4.9 / 6.0 ps      2.5 / 2.9 ps
+worst setup slack against the window  0 ps    107.5 / 109.3 ps  115.7 / 116.5 ps
+worst hold slack against the window   0 ps    91.3 / 88.7 ps    111.2 / 110.2 ps
+====================================  ======  ================  ================
+
+The spreads come from ``make clock-report-final`` on extracted parasitics. The
+slacks come from ``make lane-report``, which used wire parasitics estimated
+from the placement of the routed layout. Neither script has run on run 11's
+database.
+
+Lane credits
+============
+
+A lane keeps its full rate only if the credit for each FIFO entry returns
+before the engine needs it. From the last word of a pair at the pins to the
+first word of the pair that its credit allows, the round trip must stay under
+15 ns. The block's share, from the pins through the FIFO write, the pointer
+synchronizer, the parser's read and the credit register to ``rxa_credit``, is
+budgeted at 5.9 ns and planned at 6 ns (*prach_combiner specification*,
+Credit round trip). Your engine, with its wires in both directions, gets at
+most 8 ns from the credit pulse at the block's pin to the first word of the
+next pair at the block's pins. When ``rxa_ready`` falls, the engine must stop
+sending non-idle pairs within the same 8 ns.
+
+The bench models the engine at exactly 8 ns, and with it the sustained
+workload ran at 477.3 core cycles a repetition against the specification's 480
+(sign-off bench, run 11). The block's 5.9 ns is a budget of whole cycles and
+the credit output delay. It has not been measured on the layout.
+
+Port budgets
+============
+
+The budgets are the specification's, as fractions of the period T of the
+reference clock. An input delay is the time that your side may take before the
+pin, and an output delay is the time that your side needs after it. Minimum
+delays are 0 on all ports. The inputs were timed as driven by a
+``BUFx4_ASAP7_75t_R`` and all ports as loaded by 4 fF. Place your drivers and
+receivers near the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Ports
+     - Mode
+     - Budget
+     - Reference
+   * - ``rxa_data``, ``rxa_frame``, ``rxb_data``, ``rxb_frame``
+     - func
+     - input 0.075 T to 0.425 T (0.150 to 0.850 ns)
+     - lane clock pin, both edges
+   * - ``m_axis`` outputs, ``rxa_credit``, ``rxa_ready``, ``rxb_credit``, ``rxb_ready``
+     - func
+     - output 0.40 T (0.362 ns)
+     - ``core_clk``, mean arrival
+   * - ``m_axis_tready``
+     - func
+     - input 0.45 T (0.407 ns)
+     - ``core_clk``, mean arrival
+   * - ``pt_in_data``, ``pt_in_ctrl``
+     - func
+     - input 0.45 T (0.450 ns)
+     - ``fab_clk``, mean arrival
+   * - ``pt_out_data``, ``pt_out_ctrl``
+     - func
+     - output 0.45 T (0.450 ns)
+     - ``fab_clk``, mean arrival
+   * - ``scan_in``, ``scan_out``
+     - func
+     - input 0.45 T, output 0.40 T
+     - clock of the chain, falling edge for ``scan_in[6]`` and ``scan_in[7]``
+   * - ``scan_en``
+     - func
+     - input 0.45 T
+     - ``core_clk``, held at 0
+   * - all ports but the resets
+     - shift
+     - input and output 0.40 T (4.0 ns)
+     - clock of the chain or of the port at 10 ns
+
+The resets are asynchronous and reach only their reset synchronizers, so they
+have no budget at the pins.
+
+Resets
+======
+
+Each clock has its own active-low reset. A reset is asserted asynchronously
+and released through the two-flop synchronizer of its domain, and the other
+flops are reset synchronously. The clock of a domain must therefore run for the
+whole length of its reset. No port accepts a transfer while the logic behind
+it is in reset.
+
+==============  ============  ==================  ==========================================================
+Reset           Clock         Minimum length      What you see when it is asserted alone
+==============  ============  ==================  ==========================================================
+``core_rst_n``  ``core_clk``  4 cycles (3.62 ns)  ``m_axis_tvalid``, both readies and both credits go to 0,
+                                                  the tables and occasions are cleared, and both lanes drop
+                                                  their pairs. After the release both slots are cleared
+                                                  (about 850 cycles) before either ready can rise.
+``rxa_rst_n``   ``rxa_clk``   4 cycles (8 ns)     ``rxa_ready`` falls and lane A drops its pairs. A section
+                                                  in progress ends as aborted, and its occasion's packet is
+                                                  flagged partial. After the release the handshake raises
+                                                  ``rxa_ready`` again, at least 32 core cycles after it fell.
+                                                  Lane B, the core and the pass-through go on.
+``rxb_rst_n``   ``rxb_clk``   4 cycles (8 ns)     as ``rxa_rst_n``, for lane B
+``fab_rst_n``   ``fab_clk``   4 cycles (4 ns)     ``pt_out_ctrl`` goes to 0. The data bits keep passing, and
+                                                  nothing outside the pass-through changes.
+==============  ============  ==================  ==========================================================
+
+No order is required between the resets. At power-up, start the four clocks,
+assert all four resets, hold them for at least 8 ns (four lane cycles, the
+longest of the minimum lengths) and release them in any order. Your engine
+must send its first pair only after ``rxa_ready`` or ``rxb_ready`` rises, and
+the block drops the pairs that arrive earlier.
+
+The four-state reset simulation ran on the RTL and on the routed netlist of
+run 9 with four release schedules. All four passed, with no control
+output unknown after reset.
+
+================================================  =====================================
+Schedule                                          Both readies high after the last
+                                                  release (RTL and netlist)
+================================================  =====================================
+all four at their minimum lengths                 861 core cycles
+all four held 8 ns and released together          866 core cycles
+core 500.3 ns and fab 300.2 ns, lanes at 8 ns     866 core cycles
+lanes 1,000 and 1,200.4 ns, core and fab minimum  14 core cycles
+================================================  =====================================
+
+Scan
+====
+
+There are eight chains, each on one clock and one edge order, so no chain
+needs a lockup latch. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
+The reset synchronizers are the only flops outside the chains. The lengths
+below are those of run 9's routed database (``make scan-check``). The chains
+follow the cells and can change with the next synthesis.
+
+=====  ============  ===================================================  =====  =============
+Chain  Clock         Contents                                             Flops  ``scan_out``
+=====  ============  ===================================================  =====  =============
+0      ``core_clk``  core flops, first quarter from the west              2,104  as shifted in
+1      ``core_clk``  core flops, second quarter                           2,104  as shifted in
+2      ``core_clk``  core flops, third quarter                            2,104  as shifted in
+3      ``core_clk``  core flops, fourth quarter                           2,105  inverted
+4      ``fab_clk``   west pass-through stage                              528    as shifted in
+5      ``fab_clk``   east pass-through stage                              528    as shifted in
+6      ``rxa_clk``   19 falling-edge capture flops, then lane A's others  352    as shifted in
+7      ``rxb_clk``   19 falling-edge capture flops, then lane B's others  352    as shifted in
+=====  ============  ===================================================  =====  =============
+
+Each flop of a chain feeds the next from its inverted output, so a chain of
+odd length returns its bits inverted. To shift at 100 MHz:
+
+1. Stop the clocks, keep the four resets released and set ``scan_en`` to 1.
+   ``scan_en`` also enables the clock gates, which keeps the gated clocks
+   running.
+2. Run the four clocks at 10 ns. They may come from one source, because no
+   chain crosses clocks.
+3. After each rising edge, drive each ``scan_in[n]`` so that it settles within
+   4.0 ns of the edge, and read each ``scan_out[n]`` in the last 4.0 ns
+   before the next rising edge.
+4. Shift 2,105 cycles (21.05 us) to load the longest chain. A bit reaches
+   ``scan_out[n]`` after as many rising edges as its chain has flops, except
+   on chains 6 and 7, whose falling-edge head takes ``scan_in`` half a cycle
+   early. Their bits arrive one edge sooner (351).
+5. Stop the clocks and set ``scan_en`` to 0.
+
+Note that the falling-edge head of chains 6 and 7 takes ``scan_in[6]`` and
+``scan_in[7]`` at 5 ns, only 1 ns after the end of their 4.0 ns budget. That
+path is the worst of the shift mode, at 0.566 ns of setup slack at SS
+(run 11). The shift simulation of run 9's routed netlist shifted all eight
+chains in this way, with ``scan_en`` held at 1 and all clocks from one source,
+and found no mismatch and no unknown bit. The block has no capture mode of its
+own. A capture cycle with ``scan_en`` at 0 is timed only by the functional
+mode.
+
+SRAM model
+==========
+
+The SRAM is the kit's ``fakeram_256x64`` (16.72 um wide, 42 um tall, signal
+pins on M4 along its left edge, blockage on M1 to M4). Its Liberty holds a
+typical view only, which the block uses at SS, TT and FF with a 10% derate on
+its delays and checks. The figures that rest on it are estimates:
+
+* the timing paths that start or end at an SRAM, with its 218 ps
+  clock-to-output and 50 ps setup and hold (240 ps and 55 ps derated),
+* the block's power and IR drop, since the SRAM power comes from its model and
+  the specification's 3 mW per SRAM,
+* the Liberty views of the block, wherever an arc passes an SRAM.
+
+The SRAM has no layout in the kit. The block's GDS holds it as an empty cell
+named ``fakeram_256x64``, and the DRC and LVS of sign-off read it as the pins
+of its LEF. Your GDS must supply its layout, or treat it as a black box in the
+same way.
+
+Hand-off views
+==============
+
+``make views`` writes the views of the final database into
+``build/prach_combiner/views/``. They are built from the routed database
+whose run is named in `Outline and pins`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Use
+   * - GDS
+     - The sign-off layout, to merge into your GDS under the cell ``prach_combiner`` (see `SRAM model`_ for the
+       SRAM cells).
+   * - LEF abstract
+     - Outline, every pin on its layer and position, obstructions on M1 to M7 and the VDD and VSS straps on M7,
+       for floorplanning and routing your top.
+   * - Liberty at SS, TT and FF
+     - Timing models of the functional mode, one per corner, for top-level timing.
+   * - routed netlist
+     - The block's cells as placed, fill, taps and other physical-only cells included, for flat timing with the
+       SPEF and for LVS.
+   * - netlist without physical-only cells
+     - The same netlist less fill, taps and the other physical-only cells, for simulation and equivalence.
+   * - SPEF of each extracted corner
+     - Parasitics of the routed netlist, read with ``-path`` and your instance name in a flat timing run.
+   * - SDC of ``func`` and ``shift``
+     - The constraints of each mode as plain SDC, readable without the sign-off command's Tcl file, for flat timing of the
+       block inside your top.
+   * - lane report
+     - Setup and hold of every lane bit on both edges at SS and FF against the 300 ps window, with the three
+       spreads of each lane.
+
+The Liberty models stand in for the block's timing, and no check compares
+them with a flat run of the block inside your top. Run one flat timing session
+with the routed netlist, its SPEF and the plain SDC of each mode at least once
+before you sign off the top.
+
+Open items
+==========
+
+The block is not signed off. In the latest sign-off (run 11) 25 checks passed,
+slack and electrical among them in all items. Its verdict read SIGNOFF FAIL
+because the pending list still held rows for slack and electrical, under which
+nothing failed any more, and those rows have since been removed. The items
+that remain are those of the pending list (``signoff/pending``) and the
+outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Item
+     - Measured
+     - Target or state
+   * - one-section occasions
+     - 847.8 cycles a repetition (run 11)
+     - 480, limited by one 839-cycle drain at a time
+   * - ``core_clk`` skew at SS
+     - 83.5 ps (run 9)
+     - 80 ps
+   * - utilization of the routed layout
+     - 55.3% (run 11)
+     - 52% +/- 3
+   * - die area
+     - 31,068.9 um2 (run 11)
+     - 32,000 to 34,000 um2
+   * - ECO as make runs it
+     - not run
+     - make runs the ECO with 8 threads, and run 11's database came from a run with 4 threads (run 10)
+
+These were not measured or not checked on the database of these notes:
+
+* the lane report, clock report, scan check, scan simulation and reset
+  simulations, which ran on run 9's layout and netlist and have not completed
+  on run 11's,
+* DRC beyond the 68 of 336 windows that sign-off draws,
+* LVS at device level, because ASAP7 has no LVS deck here and sign-off traces
+  the metal and vias to the cells' pins,
+* antennas, because the kit has no antenna rules,
+* the credit round trip on the layout, and the fit of the Liberty views
+  against a flat run.
