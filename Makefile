@@ -9,11 +9,12 @@ PYTHON ?= python3
 
 export NUM_CORES
 
-.PHONY: all ci model bench check-generated early check-floorplan picture lane-report reset-sim reset-sim-netlist reset-sim-bad clock-report-final check-final signoff clean
+.PHONY: all ci ci-checks ci-flow model bench check-generated early check-floorplan picture lane-report reset-sim reset-sim-netlist reset-sim-bad clock-report-final check-final signoff clean
 
 all: place
 
 include flow/flow.mk
+include flow/integration.mk
 
 # model tests
 model:
@@ -29,15 +30,26 @@ check-generated:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# constraints and taps on the placed database
-early: $(BUILD)/4_place.odb
-	signoff run $(CONFIG) --early $(BUILD)/4_place.odb
+# constraints and taps on the global placement
+early: $(BUILD)/4_1_gpl.odb
+	signoff run $(CONFIG) --early $(BUILD)/4_1_gpl.odb
 
-# floorplan and scan targets on the placed database
-check-floorplan: $(BUILD)/4_place.odb
-	openroad -no_init -exit scripts/check_floorplan.tcl
+# floorplan and scan targets on the global placement
+check-floorplan: $(BUILD)/4_1_gpl.odb
+	FLOORPLAN_ODB=$(BUILD)/4_1_gpl.odb FLOORPLAN_STAGE=global openroad -no_init -exit scripts/check_floorplan.tcl \
+	  2>&1 | tee $(BUILD)/logs/check_floorplan.log
+	grep -q '^check_floorplan: PASS' $(BUILD)/logs/check_floorplan.log
 
-ci: check-generated model reset-sim reset-sim-bad bench place early check-floorplan scan-check
+# Run the bench checks beside the flow to global placement
+ci:
+	$(MAKE) -j2 ci-checks ci-flow
+
+ci-checks:
+	$(MAKE) check-generated model reset-sim reset-sim-bad bench
+
+ci-flow:
+	$(MAKE) gpl early check-floorplan
+	$(MAKE) scan-check SCAN_ODB=$(BUILD)/4_1_gpl.odb
 
 clean:
 	rm -rf $(BUILD) build/signoff
@@ -77,7 +89,7 @@ clock-report-final: $(BUILD)/6_final.odb
 
 # floorplan, threshold-voltage and scan targets of the routed layout
 check-final: $(BUILD)/6_final.odb
-	FLOORPLAN_ODB=$(BUILD)/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl \
+	FLOORPLAN_ODB=$(BUILD)/6_final.odb FLOORPLAN_STAGE=routed openroad -no_init -exit scripts/check_floorplan.tcl \
 	  2>&1 | tee $(BUILD)/logs/check_final.log
 	grep -q '^check_floorplan: PASS' $(BUILD)/logs/check_final.log
 

@@ -28,11 +28,12 @@ define check_log
 	! grep -E '^\[ERROR|^Error' $(1)
 endef
 
-.PHONY: synth floorplan pdn place place-image cts clock-report grt route finish eco gds scan-check scan-sim flow-clean
+.PHONY: synth floorplan pdn gpl place place-image cts clock-report grt route finish eco gds scan-check scan-sim flow-clean
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
+gpl: $(BUILD)/4_1_gpl.odb
 place: $(BUILD)/4_place.odb $(REPORTS)/place.png
 place-image: $(REPORTS)/place.png
 cts: $(BUILD)/5_cts.odb
@@ -76,7 +77,13 @@ $(BUILD)/3_pdn.odb: flow/pdn.tcl flow/common.tcl $(BUILD)/2_floorplan.odb
 	$(call check_log,$(LOGS)/3_pdn.log)
 	test -f $@
 
-$(BUILD)/4_place.odb: flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/3_pdn.odb
+$(BUILD)/4_1_gpl.odb: flow/global_place.tcl flow/scan_stitch.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/3_pdn.odb
+	rm -f $@
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/4_1_gpl.log
+	$(call check_log,$(LOGS)/4_1_gpl.log)
+	test -f $@
+
+$(BUILD)/4_place.odb: flow/place.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/4_1_gpl.odb
 	rm -f $@
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log
 	$(call check_log,$(LOGS)/4_place.log)
