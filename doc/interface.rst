@@ -166,9 +166,18 @@ Bits   Field     Meaning
 =====  ========  ============================================================
 
 The stream follows the AXI4-Stream handshake rules, and ``m_axis_tvalid`` is 0
-after a core reset. With ``m_axis_tready`` held high,
-an ungrouped packet comes at about one beat every two cycles and a grouped
-packet at one beat a cycle, because a drain reads one subcarrier a cycle.
+after a core reset. With ``m_axis_tready`` held high, both kinds of packet come
+at about one beat a cycle. An ungrouped packet's 420 beats leave within 423
+cycles of the first, because its drain reads two subcarriers a cycle from its
+slot. A grouped packet's 839 beats leave within 840 cycles of the first,
+because its drain reads one subcarrier a cycle from each slot. The contents
+and the order of the beats are those of the table above at either rate.
+
+A core reset during a packet ends it without its ``m_axis_tlast`` beat.
+``m_axis_tvalid`` falls with the reset, and the beats already accepted stand.
+You must discard a packet that a core reset has cut short, for example by
+resetting the receiver with the core. The first packet after the reset starts
+with its beat 0.
 
 Port timing budgets
 ===================
@@ -234,12 +243,17 @@ free, the table says so.
      - No other occasion opens while it waits, so it gets both slots as they
        free. Sections of the open occasions are still admitted.
    * - ``m_axis_tready`` held low during a drain
-     - The drain pauses once the output FIFO is full, and the clear behind it
-       pauses too. A parser of a new occasion in that slot waits at the clear
-       guard, and its lane holds once its FIFO fills. Nothing is lost.
+     - The drain pauses once the beats that it has committed fill the output
+       FIFO, and both clears behind it pause too. A parser of a new occasion
+       in that slot waits at the clear guard, and its lane holds once its
+       FIFO fills. Nothing is lost.
    * - A new occasion opens in a slot that is being cleared
-     - Its samples write subcarrier k only after the clear has passed k + 32,
-       so they never meet the clear.
+     - Its parser issues sample k only after every subcarrier up to k has
+       been cleared, so its samples never meet either clear stream.
+   * - A record is ready while the other slot's drain runs
+     - It waits until that drain has written its last clear and sent its last
+       word to the output stage. Packets leave in the order in which their
+       drains start.
    * - Two operations on one SRAM bank
      - They cannot meet, because every bank runs the fixed 8-cycle schedule.
        Pipe 1's update of the word that pipe 0 updated one cycle earlier uses

@@ -32,7 +32,7 @@ the outcome of every collision are given in *prach_combiner interface*.
    ``bank_align``        1 per pipe  core         8-entry queue that holds a sample until its bank's slot comes round
    ``accumulator``       1           core         bank schedule, crossbar, 8 bank units, 8 ``bank_sram``, drain and clear streams
    ``occasion_tracker``  1           core         slot records, admission, deadlines, drain and clear sequencing
-   ``output_stage``      1           core         shift and saturate, beat packing, 8-beat FIFO, AXI4-Stream
+   ``output_stage``      1           core         shift and saturate, beat packing, two 4-beat reorder buffers, 16-beat FIFO
    ``passthrough``       1           ``fab_clk``  two register stages of 528 bits
    ====================  ==========  ===========  ===============================================================================
 
@@ -270,31 +270,203 @@ registered before the output stage.
 Drain and clear
 ---------------
 
-A drain stream walks k = 0 to 838, one subcarrier a cycle, and a drain takes
-839 cycles. An ungrouped occasion drains on stream 0 from its own slot. A
-grouped occasion drains slot 0 on stream 0 and slot 1 on stream 1 at the same
-time. Only one drain runs at a time, because the AXI4-Stream carries one packet
-at a time. The drain issues only when the output stage has room. After a pause
-it resumes at the next cycle in which the schedule reaches its bank. Clear 0
-writes zero to the word that drain 0 read four cycles earlier, and clear 1 the
-word that drain 1 read two cycles earlier. A clear therefore pauses with its
-drain. Each slot's clear position is exported to the parsers.
+A drain reads a slot on the two drain streams of the bank schedule, and each
+clear stream writes zero behind its drain stream. Stream 0 reads in slot 2
+and stream 1 in slot 5, so in any cycle stream 1 reads the bank three banks
+behind the bank that stream 0 reads. Each stream visits the banks in order,
+one a cycle, so it reads one row of eight subcarriers (row r holds 8r to
+8r + 7 at word address slot x 128 + r) in eight cycles. The 839 subcarriers
+fill rows 0 to 103 and the first seven words of row 104.
 
-The output stage shifts and saturates each component, packs the subcarriers
-into beats and holds up to 8 beats in its FIFO, which the drain never
-overflows.
+Stream 0 sets the pace. It reads subcarrier k in the next cycle in which bank
+k mod 8 is in slot 2, provided the output stage has room. Stream 1 makes no
+decision of its own. Three cycles after each stream 0 read it reads the word
+that belongs with that read, or nothing. When stream 0 pauses it resumes with
+the same subcarrier at a later slot 2 of that bank, a multiple of 8 cycles
+later, and stream 1 follows it three cycles behind.
+
+.. table:: Drain walks
+
+   ===============  =================================  =====================================  ==============
+   Drain            Stream 0                           Stream 1, 3 cycles after stream 0      Reads
+   ===============  =================================  =====================================  ==============
+   ungrouped        even rows 0, 2, ... 104 of the     odd rows 1, 3, ... 103 of the same     423 and 416
+                    slot, k = 16m to 16m + 7 for m =   slot, k + 8 for each stream 0 read
+                    0 to 51, then 832 to 838           of k up to 823, none in row 104
+   grouped          slot 0, k = 0 to 838               slot 1, the same k                     839 and 839
+   initial clear    as grouped, without output         as grouped, without output             839 and 839
+   ===============  =================================  =====================================  ==============
+
+In an ungrouped drain stream 0 starts at subcarrier 0 and ends at 838 (row
+104, bank 6). Stream 1 starts at 8, three cycles after stream 0, and ends at
+831 (row 103, bank 7), four cycles before stream 0. Without pauses stream 0
+reads on 423 consecutive cycles, so the drain reads two subcarriers a cycle
+except in its first three cycles and in row 104. A grouped drain reads one
+subcarrier a cycle from each slot for 842 cycles.
+
+Stream 0 can first read three cycles after the drain start that frees the
+record, and it waits up to seven more for the slot 2 of bank 0. The drain is
+busy until its last clear write and the arrival of its last word at the
+output stage. From stream 0's first read this takes 427 cycles for an
+ungrouped drain and 845 for a grouped drain, so a drain is busy for 430 to
+437 or 848 to 855 cycles after its start. These figures, the buffer bounds
+below and the guard check come from the drain schedule of the reference
+model, which its tests run at every schedule phase and under random
+``m_axis_tready``.
+
+Clear 0 writes zero to the word that stream 0 read four cycles earlier (slot
+6), and clear 1 the word that stream 1 read two cycles earlier (slot 7). A
+clear therefore pauses with its stream. In an ungrouped drain, subcarrier
+16m + b read by stream 0 at cycle t is cleared at t + 4, and its partner
+16m + 8 + b is read at t + 3 and cleared at t + 5.
+
+Clear position
+--------------
+
+Each slot exports a clearing flag and a clear position P to the parsers. P
+means that every subcarrier below P has been cleared in this drain. It is 0
+when the drain starts. In an ungrouped drain P follows clear 0 alone: in the
+cycle after clear 0 writes subcarrier k, P becomes k + 1. In a grouped drain P
+of slot 0 follows clear 0 and P of slot 1 follows clear 1.
+
+Clear 0 alone is enough because the odd row below stream 0 is always cleared
+first. When clear 0 writes 16m + b, the even rows below 2m were cleared by
+clear 0 before. Row 2m - 1 ends with subcarrier 16m - 1, which clear 1 writes
+five cycles after stream 0 read 16m - 9. Stream 0 reads 16m one cycle after
+16m - 9 at the earliest and clears it four cycles later, so never before
+16m - 1 is cleared. Because stream 1 only repeats stream 0, this holds for
+any pattern of pauses. P can lag the cleared prefix by up to 7 subcarriers,
+which only delays a parser. A count of clear writes would not be a valid
+position, because in an ungrouped drain it runs up to 7 ahead of the prefix.
+
+The clearing flag rises, with P at 0, before a section admitted into the
+freed slot can present its first sample to the guard, which is two cycles
+after the record is freed. It falls after the last clear write of the slot,
+which is clear 0 of subcarrier 838, or clear 1 of 838 for slot 1 of a
+grouped drain. P is 0 while the clearing flag is low and after a core reset,
+so it returns to 0 when the flag falls. P and the clearing flag reach the
+parsers through the same registers, and neither is delayed beyond the rise
+stated above. A parser therefore never pairs the clearing flag of a new
+drain with the P of the slot's previous drain.
+
+Reopen guard
+------------
 
 A new occasion may open in a slot whose drain has started. Its parser issues
 sample k to that slot only when the slot is not being cleared or its clear
-position is beyond k + 32. The 32 subcarriers cover the cycles from the drain
-read to the clear write. The sample's own path through the pipe only adds
-delay. The guard therefore holds for any pipe depth and while ``m_axis_tready``
-holds the drain.
+position is beyond k + GUARD, with GUARD = 0, that is P > k.
+
+With P > k in the issue cycle, the clear of subcarrier k was written in an
+earlier cycle, by whichever clear stream owns its row. The sample first
+touches word k with its pipe read, which comes at least one cycle after the
+issue, whatever the depth of the pipe and of ``bank_align``. The drain read
+word k before it was cleared and does not read it again in this drain.
+The new sample therefore can neither be read into the old packet nor be
+zeroed by either clear. While ``m_axis_tready`` holds the drain, reads,
+clears and P all stop, and the parser only waits.
+
+No margin is needed, and a margin costs throughput. P reaches G + 1 about
+G / 2 cycles after the first clear in an ungrouped drain and G cycles after
+it in a grouped drain, so a guard of 32 would hold every handover for 16 or
+32 more cycles. In an ungrouped drain P grows by two subcarriers a
+cycle on average, faster than a parser issues, so the parser waits only for
+sample 0. Behind a grouped drain it follows one subcarrier a cycle.
+
+The first two rows are exempt. A parser may issue subcarriers 0 to 15 to a
+slot as soon as it sees the slot's clearing flag, without waiting for P. A
+drain starts only when the output stage has room for the beats of its first
+two rows (8 beats ungrouped, 16 grouped), so it reads rows 0 and 1 without a
+pause. With the drain start in cycle D, stream 0 first reads bank 0 at
+D + 3 + w, where w (0 to 7) is the wait for slot 2 of bank 0. Subcarrier k of
+row 0 is then cleared by D + 14 + k, and subcarrier k of row 1 (k = 8 + b)
+by D + 18 + b, that is D + 10 + k, in either kind of drain. The parser issues
+subcarrier k at D + 2 + k at the earliest, and the pipe writes it at least 16
+cycles later (parser register and ``rotate_pipe`` 10, crossbar, read, add and
+write 5, ``bank_align`` at least 1), at D + 18 + k or later. Every sample of
+the first two rows therefore reaches its word after the clear. From
+subcarrier 16 on, the guard P > k holds the parser for no more than the
+drain's own start, because the drain then reads two subcarriers a cycle in an
+ungrouped drain, and one a cycle ahead of the parser in a grouped drain.
+The bench asserts that no pipe writes word k of a clearing slot before the
+clear of k, which also covers the pipe's minimum latency that this rule rests
+on.
 
 After an aborted section, the first sample of the next section on the same
 lane waits until its pipe and its ``bank_align`` are empty. Its subcarrier
 0 would otherwise fall out of step with the samples still queued, and the
 queue could overflow.
+
+Drain order and special cases
+-----------------------------
+
+Only one drain runs at a time, because the AXI4-Stream carries one packet at
+a time. A drain starts only when no drain is busy and the output stage has
+room for the beats of the drain's first two rows (see Reopen guard). Records that are ready start in the order in which they
+became ready, and slot 0 goes first when both became ready in the same cycle. The previous packet's last
+beats may still be in the output stage then, and the new packet's beats
+queue behind them. Packets leave in the order in which their drains start.
+
+A slot whose drain has started is free, so a grouped occasion that waits
+behind an ungrouped drain opens as soon as the other slot is also free. Its
+samples for the draining slot wait at the guard, and those for the other slot
+do not. Its own drain starts only after the ungrouped drain is no longer
+busy.
+
+A deadline drain starts when the record is late and every admitted section
+has completed. It walks and clears exactly like any other drain, and only
+its late flag differs.
+
+A core reset in mid-drain stops both streams, both clears and the output
+stage at once. The packet in progress ends without its ``m_axis_tlast`` beat,
+``m_axis_tvalid`` falls, and the beats already accepted stay accepted. The
+slots keep partly drained sums.
+
+After every core reset the tracker clears both slots before ``rxa_ready`` and
+``rxb_ready`` can rise. It runs the grouped walk with no output: clear 0
+zeroes subcarriers 0 to 838 of slot 0 and clear 1 those of slot 1, 845
+cycles from the first read, about 850 from the release. Two ungrouped walks
+would take 2 x 427 cycles and would not be faster.
+
+Output stage
+------------
+
+Each word is shifted and saturated as it arrives, with the shift of its
+packet, and each beat carries the ``m_axis_tuser`` value of its packet.
+
+In an ungrouped drain each stream pairs the words of its own row into beats
+(banks 0 and 1, 2 and 3, 4 and 5, 6 and 7), with the even subcarrier in
+``m_axis_tdata[31:0]``. Beat j holds subcarriers 2j and 2j + 1, so every beat
+comes from one stream: beats 8n to 8n + 3 (row 2n) from stream 0 and beats
+8n + 4 to 8n + 7 (row 2n + 1) from stream 1. Each stream writes its beats into
+a reorder buffer of its own, four beats (one row) deep. A merge moves the
+beats into the output FIFO in beat order, one a cycle: four from stream 0,
+then four from stream 1, and so on. The merge starts with stream 0 at beat 0
+of every packet, because a packet of 105 rows ends with a row of stream 0. Row 104 gives beats 416 to 419 from
+stream 0. Beat 419 carries subcarrier 838 in the low half and zero in the
+high half, with ``m_axis_tkeep`` at 0x0F and ``m_axis_tlast`` set.
+
+In a grouped drain beat k holds subcarrier k of slot 0 (stream 0) in the low
+half and of slot 1 (stream 1) in the high half. Stream 0's word waits three
+cycles for its partner, and the beat goes straight into the output FIFO.
+
+The output FIFO holds 16 beats ahead of the AXI4-Stream output register. A
+stream 0 read commits the beats that it and its stream 1 partner complete.
+In an ungrouped drain that is one beat per stream for each read of an odd
+bank, and one beat for subcarrier 838. In a grouped drain it is one beat for
+each read. Stream 0 reads only while the committed beats not yet accepted on
+the AXI4-Stream, together with those of the read, number at most 17, the
+FIFO and the output register. Every committed beat then finds room in the
+FIFO when its turn comes, so the merge is never blocked and no pattern of
+``m_axis_tready`` can overflow the FIFO. The reorder buffers hold only beats
+that wait for the other stream's row, at most two in stream 0's buffer and
+three in stream 1's.
+
+At full rate at most 9 committed beats are outstanding. The room check may
+be registered and conservative, but it must let 9 committed beats through,
+because with room for 8 the ungrouped drain falls to about half its rate.
+With ``m_axis_tready`` held high, beat 0 is accepted 6 cycles after stream 0's
+first read, and the last beat 428 cycles after it for an ungrouped packet or
+845 for a grouped packet.
 
 Occasions
 =========
@@ -334,8 +506,23 @@ becomes late when deadline x 64 cycles have passed (a deadline of 0 makes it
 late from the cycle after the open). The largest deadline is 4,194,240 cycles
 (3.79 ms). An armed occasion that has not opened has no running deadline.
 
-A contribution completes when its last sample has been written to the SRAM,
-or, for an aborted section, when its abort marker leaves ``bank_align``. The
+A contribution that ends normally completes in the cycle in which its parser
+issues its last sample (subcarrier 838). An aborted section completes when its
+abort marker leaves ``bank_align``, after its last sample.
+
+Completing at the issue is safe because the drain reaches the last samples'
+rows long after they are written. A sample is written at most 23 cycles after
+its issue (parser register and ``rotate_pipe`` 10, ``bank_align`` up to 8,
+crossbar, read, add and write 5). A parser issues at most one sample a cycle,
+so the samples still in flight when the section completes are subcarriers 816
+to 838, in rows 102 to 104. An ungrouped drain reads row 102 with stream 0 at
+least 8 x 51 = 408 cycles after its first read, and rows 101 and 103 with
+stream 1 later still, and a grouped drain reads subcarrier 816 at least 816
+cycles after its first read. Every other section of the record has completed
+before the drain starts, under the same bound or through its abort marker.
+The drain therefore never reads a word before the last sample of its occasion
+is written to it. An aborted section may stop at any subcarrier, so it keeps
+the later completion. The
 drain of a record starts when the completed count equals the expected count,
 or when the record is late and the completed count equals the admitted count.
 A record that is ready waits while another drain runs. At drain start the
@@ -403,10 +590,72 @@ of one repetition per 480 cycles leaves 5.6 cycles, or 1.2%, for every stall. A
 pipe needs 839 cycles for a section that the lane delivers in 948.9 cycles. The
 pipes are therefore not the limit.
 
-A drain takes 839 cycles and only one runs at a time. The lane-limited rate
-therefore holds while occasions average at least two sections (two sections
-take 948.9 cycles, more than one drain). Occasions of one section each run at
-the drain's rate, about one repetition per 840 cycles.
+An ungrouped drain is busy for at most 437 cycles and a grouped drain for
+at most 855, and only one runs at a time. Ungrouped drains are therefore
+shorter than a repetition, and a grouped drain is shorter than two
+repetitions (948.9 cycles), so occasions of two or more sections are limited
+by the lanes. Before the two-stream drain, an ungrouped drain read one
+subcarrier a cycle on stream 0, and one-section occasions ran at the drain's
+rate, 847.8 cycles a repetition in the bench's workload run (run 11).
+
+One-section occasions
+---------------------
+
+Each lane brings a one-section occasion every 948.9 cycles. While both lanes
+have an occasion in progress, both slots are held. A lane's next section can
+open only in the slot that its own previous occasion frees at the start of its
+drain, so lane A's occasions stay in one slot and lane B's in the other, and
+the drains of the two slots alternate.
+
+Two drains take at most 2 x 437 = 874 cycles, less than the 948.9 cycles of
+one section, so the drains of both lanes fit into one section time with 75
+cycles to spare. When both lanes end a section in the same cycle, as at the
+start of a run, one drain waits up to 437 cycles for the other, and that
+lane's next section waits with it. This shifts one lane by about one drain,
+once. After that the two lanes stay between 437 and 512 cycles apart, and
+neither drain waits for the other.
+
+The wait that remains is the handover of the slot within one lane. The first
+sample of the next section may enter the slot only after the previous
+occasion has completed and its drain has started, and from subcarrier 16 on
+only behind the clear. With completion at the issue of the last sample (see
+Occasions) and the exemption of the first two rows (see Reopen guard), the
+steps from the cycle in which the parser issues sample 838 of the previous
+section are:
+
+============================================================  ==================
+Step                                                          Cycles
+============================================================  ==================
+completion, count and drain start                             2
+clearing flag seen by the parser                              2
+header decision of the next section in the freed slot         2 to 3
+first sample of the next section issued                       about 7
+same step without a handover (two pairs, header decision)     about 7
+============================================================  ==================
+
+Subcarrier 16 then waits for P until stream 0 has cleared it, at most
+D + 3 + 7 + 16 + 5 = D + 31, while the parser reaches it at about D + 25, so
+a lane that drains with the worst phase w = 7 of bank 0 loses up to 6 more
+cycles, about 3 on average. The credit loop has about 1 ns (1.2 cycles) of
+slack. A handover therefore costs a lane about 2 cycles a section on
+average against a section that joins an open record, and one-section
+occasions run about 1 cycle a repetition slower than the 32-section
+workload, which gave 477.3 cycles in run 11 (2.9 above the lane rate). This
+is an estimate from the stated latencies and the model's drain schedule. The
+bench measures it.
+
+Before these two changes the handover held the parser for 29 to 37 cycles
+(pipe 10, ``bank_align`` 1 to 8, write 5, drain start 2, first read 6 or 7,
+clear and P 5), and the steady state would have been about 487 cycles a
+repetition. The same handover applies to grouped occasions of one section a
+lane and to ungrouped occasions whose sections all come on one lane, since
+each lane then reuses the slot that it frees.
+
+The bench measures the one-section rate in the steady state. Each lane's
+period is the spacing of its own packets' ``m_axis_tlast`` after its first
+packet, over at least 16 occasions a lane, and the figure is half the longer
+lane period. The first packets contain a one-time shift of about one drain
+between the lanes and are left out.
 
 Credit round trip
 -----------------
@@ -478,8 +727,7 @@ Only the 2-pipe schedule is built. The synthesis of the full RTL at commit
 cells. Each rotate pipe alone maps to about 10,000 cells, mostly its twelve
 16 x 8 product slices, so a third pipe would take the count further from the
 planned 48,000. ``PIPES`` stays at 2, and the planned size is corrected to
-the synthesized figure. The die follows from the synthesized area with the
-scan flops counted, at 52% and 1.3 to 1.
+the synthesized figure.
 
 =========================  ====================  ===================
 Figure                     Estimate              Synthesis (7de6871)
@@ -487,12 +735,37 @@ Figure                     Estimate              Synthesis (7de6871)
 ``PIPES``                  2                     2
 cells                      48,000                77,262
 cell area                  6,600 um2             9,290 um2
-die, width x height        134.4 x 174.8 um      154.9 x 200.6 um
-core, width x height       134.4 x 174.8 um      152.7 x 198.5 um
 =========================  ====================  ===================
 
-The band heights below are those of the plan. The floorplan script scales
-them with the die.
+The die is sized for the routed design, not for the synthesized netlist.
+Scan stitching, buffering at placement, the clock tree, hold buffers and
+timing repair all add cell area after the floorplan has summed it. The
+floorplan sums the cells of the scan netlist (the flops are swapped to scan
+flops before the sum) and multiplies the sum by a growth factor measured on
+the full layout. Runs 9 to 12 of the RTL at commit 7de6871 give these
+figures, with taps counted and fill left out:
+
+===========================  ============  ===================  ======
+Stage                        Cell area     Run                  Growth
+===========================  ============  ===================  ======
+floorplan sum, scan netlist  10,146 um2    runs 9 and 12        1
+global placement             10,456 um2    run 12               1.031
+placed and repaired          10,516 um2    run 9                1.036
+routed                       11,128 um2    run 9                1.097
+routed, after the ECO        11,136 um2    run 11               1.098
+===========================  ============  ===================  ======
+
+The floorplan takes a routed growth of 1.10. With the eight macros
+(5,618 um2) the core must hold 1.10 x 10,146 + 5,618 = 16,779 um2, and at 52%
+it needs 32,267 um2. At 1.3 tall to 1 wide, rounded to the site and row
+grid, the core is 157.572 x 204.930 um, and with a margin of 1.08 um on each
+side the die is 159.732 x 207.090 um (33,079 um2). The outline of runs 9 to
+11 (154.9 x 200.6 um) was sized for 52% of the synthesized area alone and
+routed at 55.3%. The floorplan script prints the utilization that the growth
+factors predict at each stage, and ``scripts/check_floorplan.tcl`` holds the
+global placement and the placed layout to that prediction within 2 points
+(49.8% and 49.9% for this netlist) and the routed layout to 52% within 2
+points.
 
 Floorplan
 =========
@@ -523,6 +796,21 @@ about 56% full. The north band holds the tracker and the output stage (about
 drivers and the root of the ``core_clk`` tree. The three bands
 add up to 172 um, within the rounding of the 174.8 um estimate. They scale
 with the die when the first synthesis fixes it.
+
+The routed layout of run 11 gives the real figures. With the bands of its
+152.7 x 198.5 um core (south 84.2 um, macro field 94 um, north 20.2 um), the
+south band held 6,383 um2 of cells (50% of its area), the north band 1,520
+um2 (49%), the macro field outside the macros and strips 2,802 um2 (39%) and
+each strip about 215 um2 (29%). The bands were therefore balanced, and the
+larger core of the die size section keeps their proportions. The macro field
+stays 94 um tall, since it is set by the macros, and the rest of the height
+is split 63 to 15 between the south and north bands, which gives 89.6 um and
+21.3 um on the 204.9 um core. The same cells then fill the south band to
+45% and the north band to 45%. Across the 157.6 um width the strips (8 um)
+and the two pairs (49.44 um each) leave 42.7 um, which the floorplan shares
+as a spine of 27.6 um and two side gaps of 7.6 um between the pairs and the
+strips. The channels stay at 16 um, because they are sized by the bank units
+and not by the die.
 
 In each macro row the four macros form two facing pairs, mirrored (MY) on the
 left and unrotated (R0) on the right. The SRAM signal pins are on the macro's
@@ -558,7 +846,12 @@ southmost pin, the order ascends to the north, and every east pin lies at the
 same height as its west pin, so that both neighbours abut without crossing
 wires. The pins lie on M4 and M6 within the height of the macro field, 264 on
 each layer, which gives a pitch of 94 / 264 = 0.36 um, well above the M4 and
-M6 track pitches (48 and 64 nm).
+M6 track pitches (48 and 64 nm). The pitch does not change with the die,
+because the macro field keeps its height. Each lane's pins stand in a row on
+M5 at 0.384 um, with its clock among its data, so the 18 data pins, the frame
+and the clock span 7.3 um. The rows are centred at a quarter and three
+quarters of the core width (40.7 um and 119.4 um from the west edge on the
+larger die).
 
 Routing
 -------

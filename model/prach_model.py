@@ -499,3 +499,172 @@ def run_lanes(lane_a, lane_b, combiner=None):
 
 def packets_to_beats(packets):
     return [beat for packet in packets for beat in packet.beats]
+
+
+# Drain schedule
+
+LAST_SUBCARRIER = SAMPLES - 1
+ROW = 8
+CLEAR_GUARD = 0
+REORDER_DEPTH = 4
+OUTPUT_FIFO_DEPTH = 16
+OUTPUT_ROOM = OUTPUT_FIFO_DEPTH + 1
+DRAIN_READ_SLOT = (2, 5)
+CLEAR_DELAY = (4, 2)
+SHADOW_DELAY = 3
+WORD_DELAY = 3
+CYCLE_LIMIT = 200000
+
+
+@dataclass
+class DrainSchedule:
+    grouped: int
+    slots: tuple
+    reads: list
+    clears: dict
+    beats: list
+    busy_end: int
+    reorder_peak: list
+    committed_peak: int
+    fifo_peak: int
+    position_clears: dict
+
+    def last_read(self, stream):
+        return max(cycle for cycle, s, _, _ in self.reads if s == stream)
+
+    def first_read(self, stream):
+        return min(cycle for cycle, s, _, _ in self.reads if s == stream)
+
+    def clearing(self, slot, cycle):
+        ends = [done for (s, _), done in self.clears.items() if s == slot]
+        return bool(ends) and 0 <= cycle <= max(ends)
+
+    # The position seen in a cycle counts the clears written in earlier cycles
+    def clear_position(self, slot, cycle):
+        if not hasattr(self, "_positions"):
+            self._positions = {}
+        if slot not in self._positions:
+            steps = sorted(self.position_clears.get(slot, []))
+            table = []
+            value = 0
+            index = 0
+            for c in range(self.busy_end + 2):
+                while index < len(steps) and steps[index][0] < c:
+                    value = max(value, steps[index][1] + 1)
+                    index += 1
+                table.append(value)
+            self._positions[slot] = table
+        table = self._positions[slot]
+        if cycle < 0:
+            return 0
+        return table[min(cycle, len(table) - 1)]
+
+
+def drain_walk(grouped):
+    if grouped:
+        return [(k, k) for k in range(SAMPLES)]
+    walk = []
+    for k in range(SAMPLES):
+        if (k // ROW) % 2 == 0:
+            shadow = k + ROW
+            walk.append((k, shadow if shadow < SAMPLES else None))
+    return walk
+
+
+def beat_claim(grouped, k, shadow):
+    if grouped:
+        return 1
+    claim = int(k % 2 == 1 or k == LAST_SUBCARRIER)
+    if shadow is not None and shadow % 2 == 1:
+        claim += 1
+    return claim
+
+
+def drain_schedule(grouped, slot=0, phase=0, ready=None, output=True):
+    walk = drain_walk(grouped)
+    slots = (0, 1) if grouped else (slot, slot)
+    reads = []
+    clears = {}
+    position_clears = {s: [] for s in set(slots)}
+    arrivals = {}
+    reorder = [[], []]
+    queue = []
+    beats = []
+    reorder_peak = [0, 0]
+    committed = 0
+    committed_peak = 0
+    fifo_peak = 0
+    total_beats = GROUPED_BEATS if grouped else UNGROUPED_BEATS
+    next_beat = 0
+    position = 0
+    cycle = 0
+
+    def record_read(cycle, stream, k):
+        target = slots[stream]
+        reads.append((cycle, stream, target, k))
+        cleared = cycle + CLEAR_DELAY[stream]
+        if (target, k) in clears:
+            raise ModelError(f"subcarrier {k} of slot {target} read twice")
+        clears[(target, k)] = cleared
+        if stream == 0 or grouped:
+            position_clears[target].append((cleared, k))
+        arrivals.setdefault(cycle + WORD_DELAY, []).append((stream, k))
+
+    while position < len(walk) or queue or any(reorder) or arrivals:
+        if cycle > CYCLE_LIMIT:
+            raise ModelError("drain did not finish")
+
+        # Accept the head beat
+        if queue and queue[0][1] < cycle and (ready is None or ready(cycle)):
+            beats.append((queue.pop(0)[0], cycle))
+            committed -= 1
+
+        # Read the next subcarrier on stream 0 and its shadow on stream 1
+        if position < len(walk):
+            k, shadow = walk[position]
+            aligned = (phase + cycle - k % ROW) % ROW == DRAIN_READ_SLOT[0]
+            claim = beat_claim(grouped, k, shadow) if output else 0
+            if aligned and committed + claim <= OUTPUT_ROOM:
+                committed += claim
+                committed_peak = max(committed_peak, committed)
+                record_read(cycle, 0, k)
+                if shadow is not None:
+                    record_read(cycle + SHADOW_DELAY, 1, shadow)
+                position += 1
+
+        # Pack arriving words into beats
+        arrived = arrivals.pop(cycle, [])
+        for stream, k in arrived if output else []:
+            if grouped:
+                if stream == 1:
+                    queue.append((k, cycle))
+            elif k % 2 == 1 or k == LAST_SUBCARRIER:
+                reorder[stream].append((k // 2, cycle))
+                if len(reorder[stream]) > REORDER_DEPTH:
+                    raise ModelError(f"stream {stream} reorder buffer overflows")
+
+        # Merge the streams in subcarrier order
+        if not grouped and next_beat < total_beats:
+            stream = (next_beat // 4) % 2
+            if reorder[stream] and reorder[stream][0][0] == next_beat and reorder[stream][0][1] < cycle:
+                if len(queue) > OUTPUT_FIFO_DEPTH:
+                    raise ModelError("output FIFO full at the merge")
+                queue.append((reorder[stream].pop(0)[0], cycle))
+                next_beat += 1
+
+        for stream in range(2):
+            reorder_peak[stream] = max(reorder_peak[stream], len(reorder[stream]))
+        if len(queue) > OUTPUT_FIFO_DEPTH + 1:
+            raise ModelError("output FIFO overflows")
+        fifo_peak = max(fifo_peak, len(queue))
+        cycle += 1
+
+    if output and [beat for beat, _ in beats] != list(range(total_beats)):
+        raise ModelError("beats leave out of order")
+    busy_end = max(max(clears.values()), max(c for c, _, _, _ in reads) + WORD_DELAY) + 1
+    return DrainSchedule(grouped, slots, reads, clears, beats, busy_end, reorder_peak, committed_peak, fifo_peak,
+                         position_clears)
+
+
+def guard_open(schedule, slot, k, cycle):
+    return not schedule.clearing(slot, cycle) or schedule.clear_position(slot, cycle) > k + CLEAR_GUARD

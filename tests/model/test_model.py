@@ -298,3 +298,164 @@ def test_framing_errors_infinite_deadline():
     last_q_sample = 193
     assert m.sample_position(last_q_sample) == 2 * 100 - 1
     assert ungrouped_subcarrier(packets[0], last_q_sample + 1) == (1, 0)
+
+
+# Drain schedule
+
+def bank_slot(phase, cycle, k):
+    return (phase + cycle - k % 8) % 8
+
+
+def random_ready(seed, length=60000):
+    rng = __import__("random").Random(seed)
+    probability = rng.choice((0.05, 0.2, 0.5, 0.8, 0.97))
+    pattern = [rng.random() < probability for _ in range(length)]
+    return lambda cycle: pattern[cycle]
+
+
+def prefix_violations(schedule, slot, position):
+    violations = []
+    for cycle in range(schedule.busy_end + 1):
+        for k in range(position(slot, cycle)):
+            if schedule.clears[(slot, k)] >= cycle:
+                violations.append((cycle, k))
+    return violations
+
+
+def follow_clear(schedule, slot, depth=1, start=0):
+    # Issue one sample a cycle at most into the slot and report samples whose first access is not after the clear
+    overtakes = []
+    held = 0
+    cycle = start
+    for k in range(m.SAMPLES):
+        while not m.guard_open(schedule, slot, k, cycle):
+            cycle += 1
+            if k > 0:
+                held += 1
+        if cycle + depth <= schedule.clears[(slot, k)]:
+            overtakes.append(k)
+        cycle += 1
+    return overtakes, held
+
+
+def test_drain_walk_rows():
+    print("checking the row walk of ungrouped and grouped drains")
+    walk = m.drain_walk(0)
+    assert len(walk) == 423
+    assert [k for k, _ in walk[:10]] == [0, 1, 2, 3, 4, 5, 6, 7, 16, 17]
+    assert walk[-1] == (838, None) and walk[-7] == (832, None) and walk[-8] == (823, 831)
+    reads = sorted([k for k, _ in walk] + [shadow for _, shadow in walk if shadow is not None])
+    assert reads == list(range(m.SAMPLES))
+    assert all((k // 8) % 2 == 0 for k, _ in walk)
+    assert all((shadow // 8) % 2 == 1 for _, shadow in walk if shadow is not None)
+    assert m.drain_walk(1) == [(k, k) for k in range(m.SAMPLES)]
+
+
+def test_ungrouped_drain_length():
+    print("draining an ungrouped slot at every schedule phase with tready high")
+    for phase in range(8):
+        for slot in (0, 1):
+            schedule = m.drain_schedule(0, slot=slot, phase=phase)
+            start = schedule.first_read(0)
+            assert start < 8
+            assert schedule.last_read(0) - start == 422
+            assert schedule.first_read(1) - start == 3 and schedule.last_read(1) - start == 418
+            assert {target for _, _, target, _ in schedule.reads} == {slot}
+            assert schedule.beats[-1][1] - start == 428
+            assert schedule.busy_end - start == 427
+            assert schedule.committed_peak == 9
+    grouped = m.drain_schedule(1, phase=2)
+    assert grouped.first_read(0) == 0 and grouped.last_read(1) == 841 and grouped.beats[-1][1] == 845
+
+
+def test_drain_reads_and_clears_follow_bank_schedule():
+    print("checking drain reads in slots 2 and 5 and clears in slots 6 and 7")
+    for grouped in (0, 1):
+        for phase in range(8):
+            schedule = m.drain_schedule(grouped, phase=phase, ready=random_ready(phase))
+            by_stream = {}
+            for cycle, stream, target, k in schedule.reads:
+                assert bank_slot(phase, cycle, k) == (2, 5)[stream]
+                cleared = schedule.clears[(target, k)]
+                assert cleared - cycle == (4, 2)[stream]
+                assert bank_slot(phase, cleared, k) == (6, 7)[stream]
+                by_stream.setdefault(stream, []).append((cycle, k))
+            shadows = {k: cycle for cycle, k in by_stream[1]}
+            for cycle, k in by_stream[0]:
+                partner = k if grouped else k + 8
+                if partner in shadows:
+                    assert shadows[partner] == cycle + 3
+
+
+def test_clear_position_is_prefix():
+    print("checking that every subcarrier below the clear position is cleared, under random tready")
+    for seed in range(6):
+        for grouped in (0, 1):
+            schedule = m.drain_schedule(grouped, slot=seed % 2, phase=seed, ready=random_ready(seed))
+            for slot in set(schedule.slots):
+                assert prefix_violations(schedule, slot, schedule.clear_position) == []
+                assert schedule.clear_position(slot, schedule.busy_end) == m.SAMPLES
+                assert not schedule.clearing(slot, schedule.busy_end)
+
+
+def test_clear_count_is_not_prefix():
+    print("checking that a count of clear writes fails the prefix check")
+    schedule = m.drain_schedule(0, phase=0)
+
+    def cleared_count(slot, cycle):
+        return sum(1 for (target, _), done in schedule.clears.items() if target == slot and done < cycle)
+
+    assert prefix_violations(schedule, 0, cleared_count) != []
+
+
+def test_reopen_guard_never_overtakes():
+    print("issuing a new section behind ungrouped and grouped clears, tready high and random")
+    assert m.CLEAR_GUARD == 0
+    for seed in range(6):
+        ready = None if seed == 0 else random_ready(seed)
+        ungrouped = m.drain_schedule(0, slot=seed % 2, phase=seed, ready=ready)
+        overtakes, held = follow_clear(ungrouped, seed % 2)
+        assert overtakes == []
+        if ready is None:
+            assert held == 0
+        other = 1 - seed % 2
+        assert all(m.guard_open(ungrouped, other, k, cycle) for k in (0, 838) for cycle in (0, 200))
+        grouped = m.drain_schedule(1, phase=seed, ready=ready)
+        for slot in (0, 1):
+            assert follow_clear(grouped, slot)[0] == []
+
+
+def test_negative_guard_overtakes(monkeypatch):
+    print("checking that a guard of -1 lets a one-stage pipe overtake the clear")
+    monkeypatch.setattr(m.prach_model, "CLEAR_GUARD", -1)
+    schedule = m.drain_schedule(1, phase=0)
+    assert follow_clear(schedule, 0)[0] != []
+
+
+def test_output_buffers_under_stalls():
+    print("holding tready low at random and checking buffer depths and beat order")
+    for seed in range(12):
+        for grouped in (0, 1):
+            schedule = m.drain_schedule(grouped, slot=seed % 2, phase=seed % 8, ready=random_ready(100 + seed))
+            assert schedule.reorder_peak[0] <= 2 and schedule.reorder_peak[1] <= 3
+            assert schedule.committed_peak <= m.OUTPUT_ROOM
+            assert schedule.fifo_peak <= m.OUTPUT_FIFO_DEPTH + 1
+            beats = [beat for beat, _ in schedule.beats]
+            assert beats == list(range(m.GROUPED_BEATS if grouped else m.UNGROUPED_BEATS))
+
+
+def test_room_below_nine_halves_ungrouped_rate(monkeypatch):
+    print("checking that room for 8 committed beats slows the ungrouped drain")
+    monkeypatch.setattr(m.prach_model, "OUTPUT_ROOM", 9)
+    assert m.drain_schedule(0, phase=2).beats[-1][1] == 428
+    monkeypatch.setattr(m.prach_model, "OUTPUT_ROOM", 8)
+    assert m.drain_schedule(0, phase=2).beats[-1][1] > 800
+
+
+def test_initial_clear_of_both_slots():
+    print("clearing both slots after reset with no output")
+    for phase in range(8):
+        schedule = m.drain_schedule(1, phase=phase, output=False)
+        assert schedule.beats == []
+        assert sorted(schedule.clears) == [(slot, k) for slot in (0, 1) for k in range(m.SAMPLES)]
+        assert schedule.busy_end - schedule.first_read(0) == 845
