@@ -377,13 +377,18 @@ slot as soon as it sees the slot's clearing flag, without waiting for P. A
 drain starts only when the output stage has room for the beats of its first
 two rows (8 beats ungrouped, 16 grouped), so it reads rows 0 and 1 without a
 pause. With the drain start in cycle D, stream 0 first reads bank 0 at
-D + 3 + w, where w (0 to 7) is the wait for slot 2 of bank 0. Subcarrier k of
-row 0 is then cleared by D + 14 + k, and subcarrier k of row 1 (k = 8 + b)
-by D + 18 + b, that is D + 10 + k, in either kind of drain. The parser issues
-subcarrier k at D + 2 + k at the earliest, and the pipe writes it at least 16
-cycles later (parser register and ``rotate_pipe`` 10, crossbar, read, add and
-write 5, ``bank_align`` at least 1), at D + 18 + k or later. Every sample of
-the first two rows therefore reaches its word after the clear. From
+D + 3 + w, where w (0 to 7) is the wait for slot 2 of bank 0. In the worst
+phase the reference model's drain schedule clears subcarrier k of rows 0 and
+1 by D + 14 + k in an ungrouped drain and in slot 0 of a grouped drain, and by
+D + 15 + k in slot 1 of a grouped drain. The parser issues subcarrier k at
+D + 2 + k at the earliest, and the pipe writes it at least 16 cycles later
+(parser register and ``rotate_pipe`` 10, crossbar, read, add and write 5,
+``bank_align`` at least 1), at D + 18 + k or later, after its read at
+D + 15 + k or later. The read and clear 1 of grouped slot 1 can meet on that
+count alone, but the bank schedule keeps them in different slots, and the
+read comes at least one cycle after the clear. Every sample of the first two
+rows therefore reaches its word after the clear. The model finds the rule
+safe down to a minimum latency of 11 cycles. From
 subcarrier 16 on, the guard P > k holds the parser for no more than the
 drain's own start, because the drain then reads two subcarriers a cycle in an
 ungrouped drain, and one a cycle ahead of the parser in a grouped drain.
@@ -612,8 +617,7 @@ one section, so the drains of both lanes fit into one section time with 75
 cycles to spare. When both lanes end a section in the same cycle, as at the
 start of a run, one drain waits up to 437 cycles for the other, and that
 lane's next section waits with it. This shifts one lane by about one drain,
-once. After that the two lanes stay between 437 and 512 cycles apart, and
-neither drain waits for the other.
+once. After that the lanes stay about one drain apart.
 
 The wait that remains is the handover of the slot within one lane. The first
 sample of the next section may enter the slot only after the previous
@@ -633,16 +637,18 @@ first sample of the next section issued                       about 7
 same step without a handover (two pairs, header decision)     about 7
 ============================================================  ==================
 
-Subcarrier 16 then waits for P until stream 0 has cleared it, at most
-D + 3 + 7 + 16 + 5 = D + 31, while the parser reaches it at about D + 25, so
-a lane that drains with the worst phase w = 7 of bank 0 loses up to 6 more
-cycles, about 3 on average. The credit loop has about 1 ns (1.2 cycles) of
-slack. A handover therefore costs a lane about 2 cycles a section on
-average against a section that joins an open record, and one-section
-occasions run about 1 cycle a repetition slower than the 32-section
-workload, which gave 477.3 cycles in run 11 (2.9 above the lane rate). This
-is an estimate from the stated latencies and the model's drain schedule. The
-bench measures it.
+In an ungrouped drain the parser sees P pass subcarrier 16 at D + 18 + w,
+while it reaches subcarrier 16 at about D + 19 to D + 20, so it waits about
+w - 1 cycles. In the model's steady state the lane period locks to the
+8-cycle schedule at 952 cycles, with w at 4 to 6, and lane B's drain waits
+for lane A's drain every section while lane B runs 431 to 437 cycles behind
+lane A. The model, with the lane FIFO and the credit loop of the next
+section, gives 476.0 cycles a repetition for one-section occasions against
+474.45 without a handover, so the handover costs about 1.6 cycles a
+repetition. The model leaves out the per-section join overhead that the
+32-section workload shows (477.3 cycles in run 11, 2.9 above the lane rate),
+so one-section occasions are estimated at about 479 cycles a repetition, 1
+under the target. The bench measures it.
 
 Before these two changes the handover held the parser for 29 to 37 cycles
 (pipe 10, ``bank_align`` 1 to 8, write 5, drain start 2, first read 6 or 7,

@@ -513,7 +513,80 @@ DRAIN_READ_SLOT = (2, 5)
 CLEAR_DELAY = (4, 2)
 SHADOW_DELAY = 3
 WORD_DELAY = 3
+FIRST_READ_DELAY = 3
+HEAD_ROWS = 2
+HEAD_START = HEAD_ROWS * ROW
+VIEW_DELAY = 2
+COMPLETION_DELAY = 2
 CYCLE_LIMIT = 200000
+
+
+@dataclass
+class DrainRequest:
+    ready: int
+    grouped: int = 0
+    slot: int = 0
+
+
+@dataclass
+class Drain:
+    request: DrainRequest
+    start: int
+    slots: tuple
+    reads: list = field(default_factory=list)
+    clears: dict = field(default_factory=dict)
+    read_cycles: dict = field(default_factory=dict)
+    position_clears: dict = field(default_factory=dict)
+    beats: list = field(default_factory=list)
+    busy_end: int = 0
+    final_clears: dict = field(default_factory=dict)
+    positions: dict = field(default_factory=dict)
+
+    @property
+    def grouped(self):
+        return self.request.grouped
+
+    def first_read(self, stream):
+        return min(cycle for cycle, s, _, _ in self.reads if s == stream)
+
+    def last_read(self, stream):
+        return max(cycle for cycle, s, _, _ in self.reads if s == stream)
+
+    # The clearing flag is high from the drain start to the last clear write of the slot
+    def clearing(self, slot, cycle):
+        return slot in self.final_clears and self.start <= cycle <= self.final_clears[slot]
+
+    # P counts the clears written in earlier cycles and is 0 while the flag is low
+    def clear_position(self, slot, cycle):
+        if not self.clearing(slot, cycle):
+            return 0
+        return self.positions[slot][cycle - self.start]
+
+    def finish(self):
+        for slot in set(self.slots):
+            ends = [done for (s, _), done in self.clears.items() if s == slot]
+            if not ends:
+                continue
+            self.final_clears[slot] = max(ends)
+            steps = sorted(self.position_clears.get(slot, []))
+            table = []
+            value = 0
+            index = 0
+            for cycle in range(self.start, self.final_clears[slot] + 1):
+                while index < len(steps) and steps[index][0] < cycle:
+                    value = max(value, steps[index][1] + 1)
+                    index += 1
+                table.append(value)
+            self.positions[slot] = table
+
+
+@dataclass
+class DrainSequence:
+    drains: list
+    reorder_peak: list
+    committed_peak: int
+    fifo_peak: int
+    backlog_beats: list
 
 
 @dataclass
@@ -528,36 +601,19 @@ class DrainSchedule:
     committed_peak: int
     fifo_peak: int
     position_clears: dict
+    drain: Drain
 
     def last_read(self, stream):
-        return max(cycle for cycle, s, _, _ in self.reads if s == stream)
+        return self.drain.last_read(stream)
 
     def first_read(self, stream):
-        return min(cycle for cycle, s, _, _ in self.reads if s == stream)
+        return self.drain.first_read(stream)
 
     def clearing(self, slot, cycle):
-        ends = [done for (s, _), done in self.clears.items() if s == slot]
-        return bool(ends) and 0 <= cycle <= max(ends)
+        return self.drain.clearing(slot, cycle)
 
-    # The position seen in a cycle counts the clears written in earlier cycles
     def clear_position(self, slot, cycle):
-        if not hasattr(self, "_positions"):
-            self._positions = {}
-        if slot not in self._positions:
-            steps = sorted(self.position_clears.get(slot, []))
-            table = []
-            value = 0
-            index = 0
-            for c in range(self.busy_end + 2):
-                while index < len(steps) and steps[index][0] < c:
-                    value = max(value, steps[index][1] + 1)
-                    index += 1
-                table.append(value)
-            self._positions[slot] = table
-        table = self._positions[slot]
-        if cycle < 0:
-            return 0
-        return table[min(cycle, len(table) - 1)]
+        return self.drain.clear_position(slot, cycle)
 
 
 def drain_walk(grouped):
@@ -580,77 +636,128 @@ def beat_claim(grouped, k, shadow):
     return claim
 
 
-def drain_schedule(grouped, slot=0, phase=0, ready=None, output=True):
-    walk = drain_walk(grouped)
-    slots = (0, 1) if grouped else (slot, slot)
-    reads = []
-    clears = {}
-    position_clears = {s: [] for s in set(slots)}
+def head_claim(grouped):
+    return sum(beat_claim(grouped, k, shadow) for k, shadow in drain_walk(grouped) if k < HEAD_ROWS * ROW)
+
+
+def bank_operation(phase, cycle, k):
+    return (phase + cycle - k % ROW) % ROW
+
+
+def drain_wait(phase, start):
+    return (DRAIN_READ_SLOT[0] - phase - start - FIRST_READ_DELAY) % ROW
+
+
+def phase_for_wait(wait, start=0):
+    return (DRAIN_READ_SLOT[0] - wait - start - FIRST_READ_DELAY) % ROW
+
+
+def drain_sequence(requests, phase=0, ready=None, output=True, begin=0, backlog=0, order="ready",
+                   room_rule=True, merge_restart=True):
+    # Start the ready records one at a time and run their walks through one output stage
+    waiting = list(requests)
+    drains = []
+    walking = None
+    walk = []
+    position = 0
     arrivals = {}
     reorder = [[], []]
-    queue = []
-    beats = []
+    queue = [(-1, n, begin - 1) for n in range(backlog)]
+    backlog_beats = []
+    committed = backlog
+    committed_peak = committed
+    fifo_peak = len(queue)
     reorder_peak = [0, 0]
-    committed = 0
-    committed_peak = 0
-    fifo_peak = 0
-    total_beats = GROUPED_BEATS if grouped else UNGROUPED_BEATS
-    next_beat = 0
-    position = 0
-    cycle = 0
+    merging = []
+    merge_group = 0
+    busy_end = begin
+    cycle = begin
 
-    def record_read(cycle, stream, k):
-        target = slots[stream]
-        reads.append((cycle, stream, target, k))
+    def record_read(drain, cycle, stream, k):
+        target = drain.slots[stream]
+        drain.reads.append((cycle, stream, target, k))
         cleared = cycle + CLEAR_DELAY[stream]
-        if (target, k) in clears:
+        if (target, k) in drain.clears:
             raise ModelError(f"subcarrier {k} of slot {target} read twice")
-        clears[(target, k)] = cleared
-        if stream == 0 or grouped:
-            position_clears[target].append((cleared, k))
-        arrivals.setdefault(cycle + WORD_DELAY, []).append((stream, k))
+        drain.clears[(target, k)] = cleared
+        drain.read_cycles[(target, k)] = cycle
+        if stream == 0 or drain.grouped:
+            drain.position_clears[target].append((cleared, k))
+        arrivals.setdefault(cycle + WORD_DELAY, []).append((len(drains) - 1, stream, k))
 
-    while position < len(walk) or queue or any(reorder) or arrivals:
-        if cycle > CYCLE_LIMIT:
+    while waiting or walking is not None or queue or any(reorder) or arrivals:
+        if cycle - begin > CYCLE_LIMIT:
             raise ModelError("drain did not finish")
 
         # Accept the head beat
-        if queue and queue[0][1] < cycle and (ready is None or ready(cycle)):
-            beats.append((queue.pop(0)[0], cycle))
+        if queue and queue[0][2] < cycle and (ready is None or (cycle >= 0 and ready(cycle))):
+            index, beat, _ = queue.pop(0)
+            (backlog_beats if index < 0 else drains[index].beats).append((beat, cycle))
             committed -= 1
 
+        # Start the next ready record once no drain is busy and the first two rows have room
+        candidates = [request for request in waiting if request.ready <= cycle]
+        if walking is None and cycle >= busy_end and candidates:
+            if order == "ready":
+                chosen = min(candidates, key=lambda request: (request.ready, request.slot))
+            else:
+                chosen = min(candidates, key=lambda request: request.slot)
+            claim = head_claim(chosen.grouped) if output else 0
+            if not room_rule or committed + claim <= OUTPUT_ROOM:
+                waiting.remove(chosen)
+                slots = (0, 1) if chosen.grouped else (chosen.slot, chosen.slot)
+                walking = Drain(chosen, cycle, slots, position_clears={s: [] for s in set(slots)})
+                drains.append(walking)
+                merging.append([len(drains) - 1, 0])
+                walk = drain_walk(chosen.grouped)
+                position = 0
+
         # Read the next subcarrier on stream 0 and its shadow on stream 1
-        if position < len(walk):
+        if walking is not None and cycle >= walking.start + FIRST_READ_DELAY:
             k, shadow = walk[position]
-            aligned = (phase + cycle - k % ROW) % ROW == DRAIN_READ_SLOT[0]
-            claim = beat_claim(grouped, k, shadow) if output else 0
+            aligned = bank_operation(phase, cycle, k) == DRAIN_READ_SLOT[0]
+            claim = beat_claim(walking.grouped, k, shadow) if output else 0
             if aligned and committed + claim <= OUTPUT_ROOM:
                 committed += claim
                 committed_peak = max(committed_peak, committed)
-                record_read(cycle, 0, k)
+                record_read(walking, cycle, 0, k)
                 if shadow is not None:
-                    record_read(cycle + SHADOW_DELAY, 1, shadow)
+                    record_read(walking, cycle + SHADOW_DELAY, 1, shadow)
                 position += 1
+                if position == len(walk):
+                    walking.busy_end = max(max(walking.clears.values()),
+                                           max(c for c, _, _, _ in walking.reads) + WORD_DELAY) + 1
+                    busy_end = walking.busy_end
+                    walking = None
 
         # Pack arriving words into beats
         arrived = arrivals.pop(cycle, [])
-        for stream, k in arrived if output else []:
-            if grouped:
+        for index, stream, k in arrived if output else []:
+            if drains[index].grouped:
                 if stream == 1:
-                    queue.append((k, cycle))
+                    if any(entry[0] < index for buffer in reorder for entry in buffer):
+                        raise ModelError("grouped beat passes the previous packet")
+                    queue.append((index, k, cycle))
             elif k % 2 == 1 or k == LAST_SUBCARRIER:
-                reorder[stream].append((k // 2, cycle))
+                reorder[stream].append((index, k // 2, cycle))
                 if len(reorder[stream]) > REORDER_DEPTH:
                     raise ModelError(f"stream {stream} reorder buffer overflows")
 
-        # Merge the streams in subcarrier order
-        if not grouped and next_beat < total_beats:
-            stream = (next_beat // 4) % 2
-            if reorder[stream] and reorder[stream][0][0] == next_beat and reorder[stream][0][1] < cycle:
+        # Merge the streams in subcarrier order, one packet after the other
+        while merging and (drains[merging[0][0]].grouped or merging[0][1] == UNGROUPED_BEATS):
+            merging.pop(0)
+        if merging and output:
+            index, next_beat = merging[0]
+            group = next_beat // 4 if merge_restart else merge_group
+            stream = group % 2
+            head = reorder[stream][0] if reorder[stream] else None
+            if head is not None and head[2] < cycle and (head[:2] == (index, next_beat) or not merge_restart):
                 if len(queue) > OUTPUT_FIFO_DEPTH:
                     raise ModelError("output FIFO full at the merge")
-                queue.append((reorder[stream].pop(0)[0], cycle))
-                next_beat += 1
+                queue.append(reorder[stream].pop(0))
+                merging[0][1] += 1
+                if merging[0][1] % 4 == 0 or merging[0][1] == UNGROUPED_BEATS:
+                    merge_group += 1
 
         for stream in range(2):
             reorder_peak[stream] = max(reorder_peak[stream], len(reorder[stream]))
@@ -659,12 +766,295 @@ def drain_schedule(grouped, slot=0, phase=0, ready=None, output=True):
         fifo_peak = max(fifo_peak, len(queue))
         cycle += 1
 
-    if output and [beat for beat, _ in beats] != list(range(total_beats)):
-        raise ModelError("beats leave out of order")
-    busy_end = max(max(clears.values()), max(c for c, _, _, _ in reads) + WORD_DELAY) + 1
-    return DrainSchedule(grouped, slots, reads, clears, beats, busy_end, reorder_peak, committed_peak, fifo_peak,
-                         position_clears)
+    # Check the beat order of every packet
+    for drain in drains:
+        drain.finish()
+        if output:
+            total = GROUPED_BEATS if drain.grouped else UNGROUPED_BEATS
+            if [beat for beat, _ in drain.beats] != list(range(total)):
+                raise ModelError("beats leave out of order")
+    return DrainSequence(drains, reorder_peak, committed_peak, fifo_peak, backlog_beats)
+
+
+def drain_schedule(grouped, slot=0, phase=0, ready=None, output=True):
+    # Cycle 0 is the first cycle in which stream 0 may read
+    sequence = drain_sequence([DrainRequest(-FIRST_READ_DELAY, grouped, slot)], phase, ready, output,
+                              begin=-FIRST_READ_DELAY)
+    drain = sequence.drains[0]
+    return DrainSchedule(grouped, drain.slots, drain.reads, drain.clears, drain.beats, drain.busy_end,
+                         sequence.reorder_peak, sequence.committed_peak, sequence.fifo_peak, drain.position_clears,
+                         drain)
 
 
 def guard_open(schedule, slot, k, cycle):
     return not schedule.clearing(slot, cycle) or schedule.clear_position(slot, cycle) > k + CLEAR_GUARD
+
+
+def start_order_faults(sequence):
+    faults = []
+    drains = sequence.drains
+    for first, second in zip(drains, drains[1:]):
+        if second.start < first.busy_end:
+            faults.append(("overlap", first.request, second.request))
+        if (second.request.ready, second.request.slot) < (first.request.ready, first.request.slot) \
+                and second.request.ready <= first.start:
+            faults.append(("order", first.request, second.request))
+    return faults
+
+
+# Samples around a drain
+
+PIPE_MINIMUM_LATENCY = 16
+PIPE_MAXIMUM_LATENCY = 23
+PIPE_WRITE_SLOT = (3, 4)
+PIPE_READ_TO_WRITE = 3
+
+
+def pipe_accesses(issues, phase, pipe, minimum_latency=None):
+    # Place each write in its pipe's write slot, in order, no earlier than the minimum latency
+    minimum_latency = PIPE_MINIMUM_LATENCY if minimum_latency is None else minimum_latency
+    accesses = {}
+    previous = None
+    for k, issued in issues:
+        write = issued + minimum_latency
+        if previous is not None:
+            write = max(write, previous + 1)
+        while bank_operation(phase, write, k) != PIPE_WRITE_SLOT[pipe]:
+            write += 1
+        accesses[k] = (write - PIPE_READ_TO_WRITE, write)
+        previous = write
+    return accesses
+
+
+def fixed_latency_accesses(issues, latency):
+    return {k: (issued + latency - PIPE_READ_TO_WRITE, issued + latency) for k, issued in issues}
+
+
+def parser_guard(drain, slot, k, cycle, head_start=None, view_delay=None, position_delay=None,
+                 stale_position=False):
+    head_start = HEAD_START if head_start is None else head_start
+    view_delay = VIEW_DELAY if view_delay is None else view_delay
+    position_delay = view_delay if position_delay is None else position_delay
+    if not drain.clearing(slot, cycle - view_delay):
+        return True
+    if k < head_start:
+        return True
+    position = drain.clear_position(slot, cycle - position_delay)
+
+    # A position register that is not held at 0 keeps the previous drain's final value
+    if stale_position and not drain.clearing(slot, cycle - position_delay):
+        position = SAMPLES
+    return position > k + CLEAR_GUARD
+
+
+def follow_drain(drain, slot, first_issue, gaps=None, **guard):
+    # Issue a new section's samples into a clearing slot, one a cycle at most
+    issues = []
+    cycle = first_issue
+    for k in range(SAMPLES):
+        if gaps is not None:
+            cycle += gaps(k)
+        while not parser_guard(drain, slot, k, cycle, **guard):
+            cycle += 1
+            if cycle - first_issue > CYCLE_LIMIT:
+                raise ModelError("parser never passes the guard")
+        issues.append((k, cycle))
+        cycle += 1
+    return issues
+
+
+def overtakes(drain, slot, accesses, access="read"):
+    # Report samples whose pipe access of word k is not later than the clear of k
+    column = 0 if access == "read" else 1
+    found = []
+    for k, times in sorted(accesses.items()):
+        cleared = drain.clears[(slot, k)]
+        if times[column] <= cleared:
+            found.append((k, times[column], cleared))
+    return found
+
+
+def last_section_issues(completion, complete_at=LAST_SUBCARRIER, gaps=None):
+    # Issue the old section densely up to the completing sample, with optional gaps before it
+    issues = []
+    cycle = completion
+    for k in range(complete_at, -1, -1):
+        issues.append((k, cycle))
+        cycle -= 1 + (gaps(k) if gaps is not None else 0)
+    cycle = completion
+    for k in range(complete_at + 1, SAMPLES):
+        cycle += 1
+        issues.append((k, cycle))
+    return sorted(issues, key=lambda item: item[0])
+
+
+def stale_reads(drain, slot, accesses):
+    # Report words that the drain reads before the old occasion's last write to them
+    found = []
+    for k, (_, write) in sorted(accesses.items()):
+        read = drain.read_cycles[(slot, k)]
+        if read <= write:
+            found.append((k, read, write))
+    return found
+
+
+# One-section steady state
+
+CORE_PERIOD = 1 / 1.10592
+PAIR_TIME = 2.0
+PAIRS = SECTION_WORDS // 2
+FIFO_ENTRIES = 8
+FIFO_WRITE_TIME = 2.0
+SYNC_CYCLES = 2
+POP_CYCLES = 1
+CREDIT_CYCLES = 1
+CREDIT_OUTPUT = 0.4 * CORE_PERIOD
+ENGINE_TIME = 8.0
+HEADER_DECISION = 2
+TIME_EPSILON = 1e-9
+
+
+@dataclass
+class LaneTrace:
+    offset: float
+    launches: list = field(default_factory=list)
+    visible: list = field(default_factory=list)
+    credits: list = field(default_factory=list)
+    word: int = 0
+    section: int = 0
+    last_consumed: int = -1
+    header_cycle: int = None
+    decision: int = None
+    record: dict = None
+    completions: list = field(default_factory=list)
+    guard_waits: list = field(default_factory=list)
+    engine_idle: float = 0.0
+    drains: list = field(default_factory=list)
+    tlast: list = field(default_factory=list)
+
+
+@dataclass
+class SteadyState:
+    lanes: list
+    periods: list
+    cycles_per_repetition: float
+    waits: list
+
+
+def lane_rate():
+    return SECTION_WORDS * 1.10592 / 2
+
+
+
+def one_section_steady_state(occasions=24, handover=True, head_start=None, completion_write=False,
+                             lane_offsets=(0.0, 0.0), phase=0):
+    lanes = [LaneTrace(offset) for offset in lane_offsets]
+    sample_of_word = {sample_position(k): k for k in range(SAMPLES)}
+    free_since = [0, 0]
+    open_record = [None, None]
+    slot_drain = [None, None]
+    waiting = []
+    last_decision = -HEADER_DECISION
+    busy_end = 0
+    previous_beats = []
+    cycle = 0
+
+    def pair_visible(lane, n):
+        # Launch pair n once its credit is back, then pass it through the write and the synchronizer
+        while len(lane.launches) <= n:
+            pair = len(lane.launches)
+            if pair >= FIFO_ENTRIES and len(lane.credits) <= pair - FIFO_ENTRIES:
+                return None
+            usable = lane.offset if pair < FIFO_ENTRIES else lane.credits[pair - FIFO_ENTRIES] + ENGINE_TIME
+            grid = lane.offset + PAIR_TIME * math.ceil((usable - lane.offset) / PAIR_TIME - TIME_EPSILON)
+            launch = grid if pair == 0 else max(lane.launches[-1] + PAIR_TIME, grid)
+            if pair > 0:
+                lane.engine_idle += launch - lane.launches[-1] - PAIR_TIME
+            lane.launches.append(launch)
+            lane.visible.append(math.ceil((launch + FIFO_WRITE_TIME) / CORE_PERIOD - TIME_EPSILON) + SYNC_CYCLES)
+        return lane.visible[n]
+
+    while any(lane.section < occasions for lane in lanes) or waiting or cycle < busy_end:
+        if cycle > CYCLE_LIMIT * 10:
+            raise ModelError("steady-state run did not finish")
+
+        # Start a drain
+        committed = sum(1 for _, accepted in previous_beats if accepted >= cycle)
+        ready_records = [record for record in waiting if record["ready"] <= cycle]
+        if handover and ready_records and cycle >= busy_end and committed + head_claim(0) <= OUTPUT_ROOM:
+            record = min(ready_records, key=lambda item: (item["ready"], item["slot"]))
+            waiting.remove(record)
+            drain = drain_sequence([DrainRequest(cycle, 0, record["slot"])], phase, begin=cycle).drains[0]
+            busy_end = drain.busy_end
+            previous_beats = drain.beats
+            open_record[record["slot"]] = None
+            free_since[record["slot"]] = cycle
+            slot_drain[record["slot"]] = drain
+            lanes[record["lane"]].drains.append((cycle, drain_wait(phase, cycle)))
+            lanes[record["lane"]].tlast.append(drain.beats[-1][1])
+
+        # Decide one header request every two cycles, lane A first
+        for index, lane in enumerate(lanes):
+            if lane.header_cycle is None or lane.decision is not None:
+                continue
+            if cycle < lane.header_cycle + HEADER_DECISION or cycle < last_decision + HEADER_DECISION:
+                continue
+            last_decision = cycle
+            if not handover:
+                lane.decision = cycle
+                lane.record = {"lane": index, "slot": index, "drain": None}
+                continue
+            free = [slot for slot in (0, 1) if open_record[slot] is None and free_since[slot] < cycle]
+            if free:
+                slot = free[0]
+                lane.decision = cycle
+                lane.record = {"lane": index, "slot": slot, "drain": slot_drain[slot]}
+                open_record[slot] = lane.record
+
+        # Consume one word a cycle on each lane
+        for index, lane in enumerate(lanes):
+            if lane.section >= occasions:
+                continue
+            n = lane.section * PAIRS + lane.word // 2
+            visible = pair_visible(lane, n)
+            if visible is None or visible > cycle or lane.last_consumed >= cycle:
+                continue
+            k = sample_of_word.get(lane.word)
+            if k is not None:
+                if lane.decision is None or cycle <= lane.decision:
+                    continue
+                drain = lane.record["drain"]
+                if drain is not None and not parser_guard(drain, lane.record["slot"], k, cycle, head_start):
+                    lane.guard_waits[-1] += 1
+                    continue
+            if lane.word % 2 == 0:
+                lane.credits.append((cycle + POP_CYCLES + CREDIT_CYCLES) * CORE_PERIOD + CREDIT_OUTPUT)
+            if lane.word == 0:
+                lane.header_cycle = cycle
+                lane.decision = None
+                lane.guard_waits.append(0)
+            lane.last_consumed = cycle
+            lane.word += 1
+
+            # Complete the section at the issue of its last sample
+            if k == LAST_SUBCARRIER:
+                lane.completions.append(cycle)
+                completion = cycle
+                if completion_write:
+                    completion = pipe_accesses([(k, cycle)], phase, index)[k][1]
+                if handover:
+                    record = lane.record
+                    record["ready"] = completion + COMPLETION_DELAY
+                    waiting.append(record)
+                lane.word = 0
+                lane.section += 1
+                lane.header_cycle = None
+                lane.decision = None
+        cycle += 1
+
+    periods = []
+    for lane in lanes:
+        marks = lane.tlast if handover else lane.completions
+        periods.append((marks[-1] - marks[1]) / (len(marks) - 2))
+    waits = [lane.guard_waits for lane in lanes]
+    return SteadyState(lanes, periods, max(periods) / 2, waits)

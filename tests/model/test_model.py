@@ -4,6 +4,8 @@ import math
 import sys
 from pathlib import Path
 
+import pytest
+
 sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 
 import model as m  # noqa: E402
@@ -394,7 +396,10 @@ def test_clear_position_is_prefix():
             schedule = m.drain_schedule(grouped, slot=seed % 2, phase=seed, ready=random_ready(seed))
             for slot in set(schedule.slots):
                 assert prefix_violations(schedule, slot, schedule.clear_position) == []
-                assert schedule.clear_position(slot, schedule.busy_end) == m.SAMPLES
+                final = schedule.drain.final_clears[slot]
+                assert schedule.clear_position(slot, final) >= m.SAMPLES - 8
+                assert schedule.clearing(slot, final) and not schedule.clearing(slot, final + 1)
+                assert schedule.clear_position(slot, final + 1) == 0
                 assert not schedule.clearing(slot, schedule.busy_end)
 
 
@@ -459,3 +464,240 @@ def test_initial_clear_of_both_slots():
         assert schedule.beats == []
         assert sorted(schedule.clears) == [(slot, k) for slot in (0, 1) for k in range(m.SAMPLES)]
         assert schedule.busy_end - schedule.first_read(0) == 845
+
+
+# Head start and completion around a drain
+
+def wait_sweep(grouped, seed, backlog=m.OUTPUT_ROOM):
+    # Hold the previous packet's beats in the output stage, then place the drain start at every wait w
+    ready = random_ready(seed) if seed is not None else None
+    start = m.drain_sequence([m.DrainRequest(40, grouped, 0)], 0, ready, backlog=backlog).drains[0].start
+    for wait in range(8):
+        request = m.DrainRequest(40, grouped, 0 if grouped else wait % 2)
+        phase = m.phase_for_wait(wait, start)
+        sequence = m.drain_sequence([request], phase, ready, backlog=backlog)
+        drain = sequence.drains[0]
+        assert drain.start == start and m.drain_wait(phase, start) == wait
+        yield wait, phase, drain
+
+
+def new_section_faults(drain, phase, offsets=(0, 5), view_delays=(2,), latencies=(), minimum_latency=None,
+                       **guard):
+    faults = []
+    observed = set()
+    for slot in set(drain.slots):
+        for offset in offsets:
+            for view_delay in view_delays:
+                issues = m.follow_drain(drain, slot, drain.start + 2 + offset, view_delay=view_delay, **guard)
+                issued = dict(issues)
+                for pipe in (0, 1):
+                    accesses = m.pipe_accesses(issues, phase, pipe, minimum_latency)
+                    observed |= {accesses[k][1] - issued[k] for k in accesses}
+                    faults += m.overtakes(drain, slot, accesses, "read")
+                for latency in latencies:
+                    faults += m.overtakes(drain, slot, m.fixed_latency_accesses(issues, latency), "write")
+    return faults, observed
+
+
+def test_head_rows_cleared_before_first_write():
+    print("checking the clear of rows 0 and 1 against the earliest write, tready high")
+    bounds = {}
+    for grouped in (0, 1):
+        for wait in range(8):
+            start = 20
+            drain = m.drain_sequence([m.DrainRequest(start, grouped, 0)], m.phase_for_wait(wait, start)).drains[0]
+            assert drain.first_read(0) == start + 3 + wait
+            for slot in set(drain.slots):
+                for row in (0, 1):
+                    late = max(drain.clears[(slot, k)] - start - k for k in range(8 * row, 8 * row + 8))
+                    key = (grouped, slot, row)
+                    bounds[key] = max(bounds.get(key, late), late)
+    print("latest clear of row r, as D + n + k:", bounds)
+    assert bounds == {(0, 0, 0): 14, (0, 0, 1): 7, (1, 0, 0): 14, (1, 0, 1): 14, (1, 1, 0): 15, (1, 1, 1): 15}
+    earliest_read = 2 + m.PIPE_MINIMUM_LATENCY - m.PIPE_READ_TO_WRITE
+    assert max(bounds.values()) <= earliest_read
+
+
+def test_new_samples_follow_the_clear():
+    print("issuing a new section into a clearing slot at every wait w, tready high and random")
+    latencies = set()
+    for grouped in (0, 1):
+        for seed in (None, 2, 8):
+            for wait, phase, drain in wait_sweep(grouped, seed):
+                delays = (0, 1, 2) if seed is None else (2,)
+                faults, observed = new_section_faults(drain, phase, view_delays=delays, latencies=range(16, 24))
+                assert faults == [], (grouped, seed, wait, faults[:3])
+                latencies |= observed
+            print(f"  grouped {grouped}, tready seed {seed}: no sample reached a word before its clear")
+    assert latencies == set(range(16, 24))
+
+
+def test_head_start_of_24_overtakes():
+    print("checking that a head start of 24 subcarriers lets a sample reach a word before its clear")
+    faults = []
+    for grouped in (0, 1):
+        for wait, phase, drain in wait_sweep(grouped, 3):
+            faults += new_section_faults(drain, phase, head_start=24)[0]
+    print(f"  {len(faults)} early accesses, first {faults[:2]}")
+    assert faults != []
+
+
+def test_minimum_latency_of_8_overtakes():
+    print("checking that a pipe of 8 cycles minimum latency reaches a word before its clear")
+    faults = []
+    for grouped in (0, 1):
+        for wait, phase, drain in wait_sweep(grouped, 3):
+            faults += new_section_faults(drain, phase, minimum_latency=8)[0]
+    print(f"  {len(faults)} early accesses, first {faults[:2]}")
+    assert faults != []
+
+
+def test_drain_start_without_room_overtakes():
+    print("checking that a drain started without room for two rows is overtaken by the head start")
+    request = m.DrainRequest(40, 0, 0)
+    faults = []
+    for phase in range(8):
+        drain = m.drain_sequence([request], phase, lambda cycle: cycle >= 300, backlog=m.OUTPUT_ROOM,
+                                 room_rule=False).drains[0]
+        faults += new_section_faults(drain, phase)[0]
+    print(f"  {len(faults)} early accesses, first {faults[:2]}")
+    assert faults != []
+
+
+def test_stale_clear_position():
+    print("checking a clear position that is not held at 0 and lags the flag")
+    faults = {}
+    for lag in (3, 20):
+        faults[lag] = []
+        for grouped in (0, 1):
+            for wait, phase, drain in wait_sweep(grouped, 3):
+                faults[lag] += new_section_faults(drain, phase, offsets=(0,), stale_position=True,
+                                                  position_delay=m.VIEW_DELAY + lag)[0]
+        print(f"  lag {lag}: {len(faults[lag])} early accesses")
+
+    # A lag of three registers stays inside the head start, a lag of 20 does not
+    assert faults[3] == [] and faults[20] != []
+
+
+def old_section_faults(drain, phase, completion, complete_at=m.LAST_SUBCARRIER, gaps=None):
+    faults = []
+    margin = None
+    for pipe in (0, 1):
+        slot = pipe if drain.grouped else drain.slots[0]
+        issues = m.last_section_issues(completion - (pipe if not drain.grouped else 0), complete_at, gaps)
+        for accesses in (m.pipe_accesses(issues, phase, pipe),
+                         m.fixed_latency_accesses(issues, m.PIPE_MAXIMUM_LATENCY)):
+            faults += m.stale_reads(drain, slot, accesses)
+            least = min(drain.read_cycles[(slot, k)] - accesses[k][1] for k in accesses)
+            margin = least if margin is None else min(margin, least)
+    return faults, margin
+
+
+def test_early_completion_never_read_stale():
+    print("completing at the issue of subcarrier 838 and checking the drain reads after the last writes")
+    rng = __import__("random").Random(11)
+    margins = []
+    for grouped in (0, 1):
+        for seed in (None, 5, 9):
+            completion = 40
+            request = m.DrainRequest(completion + m.COMPLETION_DELAY, grouped, 0)
+            ready = random_ready(seed) if seed is not None else None
+            start = m.drain_sequence([request], 0, ready).drains[0].start
+            for wait in range(8):
+                phase = m.phase_for_wait(wait, start)
+                drain = m.drain_sequence([request], phase, ready).drains[0]
+                gaps = (lambda k: rng.randint(0, 2)) if seed is not None else None
+                faults, margin = old_section_faults(drain, phase, completion, gaps=gaps)
+                assert faults == [], (grouped, seed, wait, faults[:3])
+                margins.append(margin)
+    print(f"  least margin from last write to drain read: {min(margins)} cycles")
+    assert min(margins) >= 400
+
+
+def test_completion_at_subcarrier_400_is_read_stale():
+    print("checking that completion at the issue of subcarrier 400 lets the drain read stale words")
+    faults = []
+    for grouped in (0, 1):
+        for wait in range(8):
+            start = 40 + m.COMPLETION_DELAY
+            phase = m.phase_for_wait(wait, start)
+            drain = m.drain_sequence([m.DrainRequest(start, grouped, 0)], phase).drains[0]
+            faults += old_section_faults(drain, phase, 40, complete_at=400)[0]
+    print(f"  {len(faults)} stale reads, first {faults[:2]}")
+    assert faults != []
+
+
+# Drain order and packet merge
+
+def test_ready_records_start_in_order():
+    print("starting ready records in the order they became ready, slot 0 first on a tie")
+    for seed in range(4):
+        held = [m.DrainRequest(0, 0, 0), m.DrainRequest(50, 0, 1), m.DrainRequest(60, 0, 0)]
+        sequence = m.drain_sequence(held, seed, random_ready(seed))
+        assert [d.request.ready for d in sequence.drains] == [0, 50, 60]
+        assert m.start_order_faults(sequence) == []
+        tie = m.drain_sequence([m.DrainRequest(0, 0, 1), m.DrainRequest(0, 0, 0)], seed, random_ready(seed))
+        assert [d.request.slot for d in tie.drains] == [0, 1]
+        assert m.start_order_faults(tie) == []
+        late = m.drain_sequence([m.DrainRequest(0, 1, 0), m.DrainRequest(9, 0, 1), m.DrainRequest(9, 0, 0)], seed,
+                                random_ready(seed))
+        assert [(d.request.grouped, d.request.slot) for d in late.drains] == [(1, 0), (0, 0), (0, 1)]
+        assert m.start_order_faults(late) == []
+
+
+def test_slot_priority_breaks_start_order():
+    print("checking that slot priority in place of ready order is flagged")
+    held = [m.DrainRequest(0, 0, 0), m.DrainRequest(50, 0, 1), m.DrainRequest(60, 0, 0)]
+    sequence = m.drain_sequence(held, 0, random_ready(1), order="slot")
+    assert [d.request.ready for d in sequence.drains] == [0, 60, 50]
+    assert [fault[0] for fault in m.start_order_faults(sequence)] == ["order"]
+
+
+def test_back_to_back_packets_merge_from_stream_0():
+    print("draining back-to-back packets through one output stage under random tready")
+    for seed in range(6):
+        requests = [m.DrainRequest(0, 0, 0), m.DrainRequest(1, 0, 1), m.DrainRequest(2, 1, 0),
+                    m.DrainRequest(3, 0, 0), m.DrainRequest(4, 0, 1)]
+        sequence = m.drain_sequence(requests, seed % 8, random_ready(200 + seed), backlog=seed)
+        accepted = [cycle for drain in sequence.drains for _, cycle in drain.beats]
+        assert accepted == sorted(accepted)
+        assert len(sequence.backlog_beats) == seed
+        assert all(cycle < sequence.drains[0].beats[0][1] for _, cycle in sequence.backlog_beats)
+        assert sequence.reorder_peak[0] <= 2 and sequence.reorder_peak[1] <= 3
+        assert sequence.fifo_peak <= m.OUTPUT_FIFO_DEPTH + 1
+        assert m.start_order_faults(sequence) == []
+
+
+def test_alternating_merge_across_packets_fails():
+    print("checking that a merge that keeps alternating across packets breaks the second packet")
+    requests = [m.DrainRequest(0, 0, 0), m.DrainRequest(1, 0, 1)]
+    with pytest.raises(m.ModelError):
+        m.drain_sequence(requests, 3, None, merge_restart=False)
+    with pytest.raises(m.ModelError):
+        m.drain_sequence(requests, 3, random_ready(7), merge_restart=False)
+
+
+# One-section steady state
+
+def test_one_section_steady_state():
+    print("estimating the one-section steady state with two lanes and the credit loop")
+    reference = m.one_section_steady_state(24, handover=False)
+    estimate = m.one_section_steady_state(24)
+    cost = estimate.cycles_per_repetition - reference.cycles_per_repetition
+    for lane, name, period in zip(estimate.lanes, "AB", estimate.periods):
+        waits = [w for _, w in lane.drains[1:]]
+        print(f"  lane {name}: period {period:.2f} cycles, guard waits "
+              f"{lane.guard_waits[1:9]}, drain waits w {sorted(set(waits))}, engine idle {lane.engine_idle:.1f} ns")
+    print(f"  lane rate {m.lane_rate():.2f}, without handover {reference.cycles_per_repetition:.2f}, "
+          f"one-section {estimate.cycles_per_repetition:.2f} cycles per repetition (handover {cost:.2f})")
+    print(f"  added to the 477.3 cycles of the 32-section workload: {477.3 + cost:.1f}")
+    assert abs(reference.cycles_per_repetition - m.lane_rate()) < 0.1
+    assert estimate.cycles_per_repetition <= 480
+    assert 1.0 < cost < 2.0
+
+
+def test_steady_state_without_fixes_misses_480():
+    print("estimating the one-section steady state with completion at the write and no head start")
+    estimate = m.one_section_steady_state(24, head_start=0, completion_write=True)
+    print(f"  {estimate.cycles_per_repetition:.2f} cycles per repetition")
+    assert estimate.cycles_per_repetition > 480
