@@ -15,6 +15,7 @@ all: place
 
 include flow/flow.mk
 include flow/integration.mk
+include flow/views.mk
 
 # model tests
 model:
@@ -61,10 +62,15 @@ picture: $(PICTURE_ODB)
 	$(PYTHON) scripts/layout_picture.py $(BUILD)/reports/cells.txt $(BUILD)/reports/layout.png
 
 # setup and hold of every lane bit at SS and FF, one corner a session
+# CORNER in LANE_SPEF names each corner's extracted parasitics; an empty
+# LANE_SPEF times the lanes on a placement estimate.
 LANE_ODB ?= $(BUILD)/6_final.odb
+LANE_SPEF ?= $(BUILD)/6_final_CORNER.spef
 lane-report: $(LIB_STAMP)
 	for corner in ss ff; do \
-	  LANE_ODB=$(LANE_ODB) LANE_CORNER=$$corner openroad -no_init -exit scripts/lane_report.tcl \
+	  spef="$(LANE_SPEF)"; \
+	  LANE_ODB=$(LANE_ODB) LANE_CORNER=$$corner LANE_SPEF="$${spef//CORNER/$$corner}" \
+	    openroad -no_init -exit scripts/lane_report.tcl \
 	    2>&1 | tee $(BUILD)/logs/lane_report_$$corner.log | grep '^lane_report:' ; \
 	done
 

@@ -24,6 +24,9 @@ if {[info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF) ne ""} {
 
 set corner [lindex $corners 0]
 set report $reports/lane_report_$corner.txt
+if {[info exists ::env(LANE_REPORT)]} {
+  set report $::env(LANE_REPORT)
+}
 set handle [open $report w]
 puts $handle "Lane report, [file tail $odb], $corner, $source"
 puts $handle "Slack in ps against the 300 ps window (input delay 150 ps min, 850 ps max at the lane clock pin)"
