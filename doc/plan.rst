@@ -392,9 +392,11 @@ safe down to a minimum latency of 11 cycles. From
 subcarrier 16 on, the guard P > k holds the parser for no more than the
 drain's own start, because the drain then reads two subcarriers a cycle in an
 ungrouped drain, and one a cycle ahead of the parser in a grouped drain.
-The bench asserts that no pipe writes word k of a clearing slot before the
-clear of k, which also covers the pipe's minimum latency that this rule rests
-on.
+The bench asserts that no pipe writes word k of a clearing slot for a
+section admitted after the drain start before the clear of k, which also
+covers the pipe's minimum latency that this rule rests on. The samples of
+the previous occasion that are still in flight are written after the
+clearing flag rises, and this is correct (see Occasions).
 
 After an aborted section, the first sample of the next section on the same
 lane waits until its pipe and its ``bank_align`` are empty. Its subcarrier
@@ -511,8 +513,8 @@ becomes late when deadline x 64 cycles have passed (a deadline of 0 makes it
 late from the cycle after the open). The largest deadline is 4,194,240 cycles
 (3.79 ms). An armed occasion that has not opened has no running deadline.
 
-A contribution that ends normally completes in the cycle in which its parser
-issues its last sample (subcarrier 838). An aborted section completes when its
+A contribution that ends normally completes when its parser issues its last
+sample (subcarrier 838), counted from the registered issue one cycle later. An aborted section completes when its
 abort marker leaves ``bank_align``, after its last sample.
 
 Completing at the issue is safe because the drain reaches the last samples'

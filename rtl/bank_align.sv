@@ -12,7 +12,6 @@ module bank_align #(
   // rotated sample
   input  logic        in_valid,
   input  logic        in_marker,
-  input  logic        in_last,
   input  logic        in_slot,
   input  logic [9:0]  in_k,
   input  logic [23:0] in_i,
@@ -24,10 +23,9 @@ module bank_align #(
   output logic [23:0] sample_i,
   output logic [23:0] sample_q,
 
-  // contribution done
-  output logic        done_valid,
-  output logic        done_slot,
-  output logic        done_aborted,
+  // aborted contribution done
+  output logic        abort_valid,
+  output logic        abort_slot,
 
   // queue status
   output logic        empty
@@ -38,7 +36,6 @@ module bank_align #(
 
   typedef struct packed {
     logic        marker;
-    logic        last;
     logic        slot;
     logic [9:0]  k;
     logic [23:0] i;
@@ -71,7 +68,7 @@ module bank_align #(
 
   always_ff @(posedge clk) begin
     if (push) begin
-      queue_q[write_pointer_q] <= '{marker: in_marker, last: in_last, slot: in_slot, k: in_k, i: in_i, q: in_q};
+      queue_q[write_pointer_q] <= '{marker: in_marker, slot: in_slot, k: in_k, i: in_i, q: in_q};
     end
   end
 
@@ -106,27 +103,24 @@ module bank_align #(
     sample_q <= head.q;
   end
 
-  // Report completion once the write has landed
+  // Report an aborted section once the writes ahead of its marker have landed
   logic [DONE_DELAY-1:0] done_valid_q;
   logic [DONE_DELAY-1:0] done_slot_q;
-  logic [DONE_DELAY-1:0] done_aborted_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_valid_q <= '0;
     end else begin
-      done_valid_q <= {done_valid_q[DONE_DELAY-2:0], pop & (head.marker | head.last)};
+      done_valid_q <= {done_valid_q[DONE_DELAY-2:0], pop & head.marker};
     end
   end
 
   always_ff @(posedge clk) begin
     done_slot_q <= {done_slot_q[DONE_DELAY-2:0], head.slot};
-    done_aborted_q <= {done_aborted_q[DONE_DELAY-2:0], head.marker};
   end
 
-  assign done_valid = done_valid_q[DONE_DELAY-1];
-  assign done_slot = done_slot_q[DONE_DELAY-1];
-  assign done_aborted = done_aborted_q[DONE_DELAY-1];
+  assign abort_valid = done_valid_q[DONE_DELAY-1];
+  assign abort_slot = done_slot_q[DONE_DELAY-1];
 
   assign empty = (count_q == 4'd0) & ~sample_valid & ~(|done_valid_q);
 

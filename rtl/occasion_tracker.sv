@@ -29,10 +29,11 @@ module occasion_tracker (
   output logic        consume_enable,
   output logic [2:0]  consume_address,
 
-  // Completions from bank_align, one per pipe
-  input  logic [1:0]  done_valid,
-  input  logic [1:0]  done_slot,
-  input  logic [1:0]  done_aborted,
+  // Completions per lane, at the last sample that a parser issues or at an abort marker leaving bank_align
+  input  logic [1:0]  complete_valid,
+  input  logic [1:0]  complete_slot,
+  input  logic [1:0]  abort_valid,
+  input  logic [1:0]  abort_slot,
 
   // Drain engine
   output logic        drain_start,
@@ -40,6 +41,8 @@ module occasion_tracker (
   output logic        drain_slot,
   output logic        drain_output,
   input  logic        drain_busy,
+  input  logic        start_room,
+  input  logic        start_room_grouped,
 
   // Packet metadata, valid with drain_start and drain_output
   output logic [2:0]  packet_occasion,
@@ -216,29 +219,39 @@ module occasion_tracker (
   end
 
   // Map completions to records
-  logic [1:0] done_record;
-  logic [1:0] done_count [2];
+  logic [1:0] complete_record;
+  logic [1:0] abort_record;
+  logic [2:0] done_count [2];
   logic       done_abort [2];
 
   always_comb begin
-    for (int pipe = 0; pipe < 2; pipe++) begin
-      done_record[pipe] = done_slot[pipe] && !grouped_active;
+    for (int lane = 0; lane < 2; lane++) begin
+      complete_record[lane] = complete_slot[lane] && !grouped_active;
+      abort_record[lane]    = abort_slot[lane] && !grouped_active;
     end
     for (int r = 0; r < 2; r++) begin
-      done_count[r] = 2'(done_valid[0] && done_record[0] == r[0]) + 2'(done_valid[1] && done_record[1] == r[0]);
-      done_abort[r] = (done_valid[0] && done_aborted[0] && done_record[0] == r[0])
-                   || (done_valid[1] && done_aborted[1] && done_record[1] == r[0]);
+      done_count[r] = 3'(complete_valid[0] && complete_record[0] == r[0])
+                    + 3'(complete_valid[1] && complete_record[1] == r[0])
+                    + 3'(abort_valid[0] && abort_record[0] == r[0])
+                    + 3'(abort_valid[1] && abort_record[1] == r[0]);
+      done_abort[r] = (abort_valid[0] && abort_record[0] == r[0])
+                   || (abort_valid[1] && abort_record[1] == r[0]);
     end
   end
 
   // Pick a record for the drain engine
+  // Ready records start in the order in which they became ready, record 0 first when both became ready
+  // in the same cycle. The start also waits for the output stage to take the first two rows of the drain.
   logic [1:0] ready;
+  logic       first_ready_q;
   logic       drain_pending;
   logic       drain_free;
   logic       init_started;
   logic       init_now;
   logic       start_now;
   logic       pick;
+  logic       pick_grouped;
+  logic       pick_room;
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
@@ -248,10 +261,20 @@ module occasion_tracker (
     end
   end
 
-  assign drain_free = !drain_busy && !drain_pending;
-  assign init_now   = init_busy && !init_started && drain_free;
-  assign start_now  = drain_free && ready != 2'b00;
-  assign pick       = !ready[0];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_ready_q <= 1'b0;
+    end else if (ready != 2'b11) begin
+      first_ready_q <= ready[1];
+    end
+  end
+
+  assign drain_free   = !drain_busy && !drain_pending;
+  assign init_now     = init_busy && !init_started && drain_free;
+  assign pick         = ready[1] && (!ready[0] || first_ready_q);
+  assign pick_grouped = !pick && record_grouped;
+  assign pick_room    = pick_grouped ? start_room_grouped : start_room;
+  assign start_now    = drain_free && ready != 2'b00 && pick_room;
 
   // Update slot records
   always_ff @(posedge clk) begin
@@ -354,12 +377,12 @@ module occasion_tracker (
         drain_grouped <= 1'b1;
         drain_slot    <= 1'b0;
       end else if (start_now) begin
-        drain_grouped   <= !pick && record_grouped;
+        drain_grouped   <= pick_grouped;
         drain_slot      <= pick;
         packet_occasion <= record_occasion[pick];
         packet_late     <= record_late[pick];
         packet_partial  <= record_aborted[pick] || record_completed[pick] != record_expected[pick];
-        packet_grouped  <= !pick && record_grouped;
+        packet_grouped  <= pick_grouped;
         packet_discards <= discards;
         packet_shift    <= record_shift[pick];
       end

@@ -289,9 +289,8 @@ module prach_combiner #(
   logic [2:0]       tdm_phase;
   logic [PIPES-1:0] rotate_busy;
   logic [PIPES-1:0] align_empty;
-  logic [1:0]       done_valid;
-  logic [1:0]       done_slot;
-  logic [1:0]       done_aborted;
+  logic [1:0]       abort_valid;
+  logic [1:0]       abort_slot;
   logic [1:0]       bank_valid;
   logic [1:0][7:0]  bank_address;
   logic [1:0][23:0] bank_i;
@@ -300,7 +299,6 @@ module prach_combiner #(
   for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_pipe
     logic        rotated_valid;
     logic        rotated_marker;
-    logic        rotated_last;
     logic        rotated_slot;
     logic [9:0]  rotated_k;
     logic [23:0] rotated_i;
@@ -312,7 +310,6 @@ module prach_combiner #(
       .scan_en     (scan_en),
       .in_valid    (issue_valid[pipe]),
       .in_marker   (issue_marker[pipe]),
-      .in_last     (issue_last[pipe]),
       .in_slot     (issue_slot[pipe]),
       .in_k        (issue_k[pipe]),
       .in_first    (issue_first[pipe]),
@@ -323,7 +320,6 @@ module prach_combiner #(
       .in_gain     (issue_gain[pipe]),
       .out_valid   (rotated_valid),
       .out_marker  (rotated_marker),
-      .out_last    (rotated_last),
       .out_slot    (rotated_slot),
       .out_k       (rotated_k),
       .out_i       (rotated_i),
@@ -339,7 +335,6 @@ module prach_combiner #(
       .tdm_phase      (tdm_phase),
       .in_valid       (rotated_valid),
       .in_marker      (rotated_marker),
-      .in_last        (rotated_last),
       .in_slot        (rotated_slot),
       .in_k           (rotated_k),
       .in_i           (rotated_i),
@@ -348,9 +343,8 @@ module prach_combiner #(
       .sample_address (bank_address[pipe]),
       .sample_i       (bank_i[pipe]),
       .sample_q       (bank_q[pipe]),
-      .done_valid     (done_valid[pipe]),
-      .done_slot      (done_slot[pipe]),
-      .done_aborted   (done_aborted[pipe]),
+      .abort_valid    (abort_valid[pipe]),
+      .abort_slot     (abort_slot[pipe]),
       .empty          (align_empty[pipe])
     );
 
@@ -358,6 +352,8 @@ module prach_combiner #(
   end
 
   // Occasion tracker
+  // A section that ends normally completes when its parser issues sample 838.
+  logic [1:0]  complete_valid;
   logic        drain_start;
   logic        drain_grouped;
   logic        drain_slot;
@@ -369,6 +365,10 @@ module prach_combiner #(
   logic        packet_grouped;
   logic [1:0]  packet_discards;
   logic [3:0]  packet_shift;
+  logic        start_room;
+  logic        start_room_grouped;
+
+  assign complete_valid = issue_valid & issue_last;
 
   occasion_tracker u_tracker (
     .clk                (core_clk),
@@ -394,14 +394,17 @@ module prach_combiner #(
     .table_grouped      (table_grouped),
     .consume_enable     (consume_enable),
     .consume_address    (consume_address),
-    .done_valid         (done_valid),
-    .done_slot          (done_slot),
-    .done_aborted       (done_aborted),
+    .complete_valid     (complete_valid),
+    .complete_slot      (issue_slot),
+    .abort_valid        (abort_valid),
+    .abort_slot         (abort_slot),
     .drain_start        (drain_start),
     .drain_grouped      (drain_grouped),
     .drain_slot         (drain_slot),
     .drain_output       (drain_output),
     .drain_busy         (drain_busy),
+    .start_room         (start_room),
+    .start_room_grouped (start_room_grouped),
     .packet_occasion    (packet_occasion),
     .packet_late        (packet_late),
     .packet_partial     (packet_partial),
@@ -413,12 +416,13 @@ module prach_combiner #(
 
   // Accumulator with the bank units and SRAMs
   logic        room;
-  logic        beat_claim;
+  logic [1:0]  beat_claim;
   logic        stream0_valid;
   logic        stream0_odd;
   logic        stream0_last;
   logic [63:0] stream0_data;
   logic        stream1_valid;
+  logic        stream1_odd;
   logic [63:0] stream1_data;
 
   accumulator u_accumulator (
@@ -444,35 +448,39 @@ module prach_combiner #(
     .stream0_last   (stream0_last),
     .stream0_data   (stream0_data),
     .stream1_valid  (stream1_valid),
+    .stream1_odd    (stream1_odd),
     .stream1_data   (stream1_data)
   );
 
   // Output stage and AXI4-Stream master
   output_stage u_output (
-    .clk             (core_clk),
-    .rst_n           (core_reset_n),
-    .scan_en         (scan_en),
-    .packet_valid    (drain_start && drain_output),
-    .packet_occasion (packet_occasion),
-    .packet_late     (packet_late),
-    .packet_partial  (packet_partial),
-    .packet_grouped  (packet_grouped),
-    .packet_discards (packet_discards),
-    .packet_shift    (packet_shift),
-    .beat_claim      (beat_claim),
-    .stream0_valid   (stream0_valid),
-    .stream0_odd     (stream0_odd),
-    .stream0_last    (stream0_last),
-    .stream0_data    (stream0_data),
-    .stream1_valid   (stream1_valid),
-    .stream1_data    (stream1_data),
-    .room            (room),
-    .m_axis_tvalid   (m_axis_tvalid),
-    .m_axis_tready   (m_axis_tready),
-    .m_axis_tdata    (m_axis_tdata),
-    .m_axis_tkeep    (m_axis_tkeep),
-    .m_axis_tlast    (m_axis_tlast),
-    .m_axis_tuser    (m_axis_tuser)
+    .clk                (core_clk),
+    .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
+    .packet_valid       (drain_start && drain_output),
+    .packet_occasion    (packet_occasion),
+    .packet_late        (packet_late),
+    .packet_partial     (packet_partial),
+    .packet_grouped     (packet_grouped),
+    .packet_discards    (packet_discards),
+    .packet_shift       (packet_shift),
+    .beat_claim         (beat_claim),
+    .stream0_valid      (stream0_valid),
+    .stream0_odd        (stream0_odd),
+    .stream0_last       (stream0_last),
+    .stream0_data       (stream0_data),
+    .stream1_valid      (stream1_valid),
+    .stream1_odd        (stream1_odd),
+    .stream1_data       (stream1_data),
+    .room               (room),
+    .start_room         (start_room),
+    .start_room_grouped (start_room_grouped),
+    .m_axis_tvalid      (m_axis_tvalid),
+    .m_axis_tready      (m_axis_tready),
+    .m_axis_tdata       (m_axis_tdata),
+    .m_axis_tkeep       (m_axis_tkeep),
+    .m_axis_tlast       (m_axis_tlast),
+    .m_axis_tuser       (m_axis_tuser)
   );
 
   // Pass-through on the fabric clock

@@ -8,7 +8,6 @@ module rotate_pipe (
   // parser issue
   input  logic        in_valid,
   input  logic        in_marker,
-  input  logic        in_last,
   input  logic        in_slot,
   input  logic [9:0]  in_k,
   input  logic        in_first,
@@ -21,7 +20,6 @@ module rotate_pipe (
   // rotated sample
   output logic        out_valid,
   output logic        out_marker,
-  output logic        out_last,
   output logic        out_slot,
   output logic [9:0]  out_k,
   output logic [23:0] out_i,
@@ -36,7 +34,6 @@ module rotate_pipe (
 
   logic        s1_valid;
   logic        s1_marker;
-  logic        s1_last;
   logic        s1_slot;
   logic [9:0]  s1_k;
   logic [15:0] s1_gain;
@@ -48,7 +45,6 @@ module rotate_pipe (
 
   logic        s2_valid;
   logic        s2_marker;
-  logic        s2_last;
   logic        s2_slot;
   logic [9:0]  s2_k;
   logic [15:0] s2_gain;
@@ -60,7 +56,6 @@ module rotate_pipe (
 
   logic        s3_valid;
   logic        s3_marker;
-  logic        s3_last;
   logic        s3_slot;
   logic [9:0]  s3_k;
   logic [15:0] s3_gain;
@@ -71,7 +66,6 @@ module rotate_pipe (
 
   logic        s4_valid;
   logic        s4_marker;
-  logic        s4_last;
   logic        s4_slot;
   logic [9:0]  s4_k;
   logic [15:0] s4_gain;
@@ -82,7 +76,6 @@ module rotate_pipe (
 
   logic        s5_valid;
   logic        s5_marker;
-  logic        s5_last;
   logic        s5_slot;
   logic [9:0]  s5_k;
   logic [15:0] s5_gain;
@@ -93,7 +86,6 @@ module rotate_pipe (
 
   logic        s6_valid;
   logic        s6_marker;
-  logic        s6_last;
   logic        s6_slot;
   logic [9:0]  s6_k;
   logic [15:0] s6_gain;
@@ -102,7 +94,6 @@ module rotate_pipe (
 
   logic        s7_valid;
   logic        s7_marker;
-  logic        s7_last;
   logic        s7_slot;
   logic [9:0]  s7_k;
   logic [15:0] s7_gain;
@@ -111,7 +102,6 @@ module rotate_pipe (
 
   logic        s8_valid;
   logic        s8_marker;
-  logic        s8_last;
   logic        s8_slot;
   logic [9:0]  s8_k;
   logic [2:0][22:0] s8_i_gain;
@@ -187,7 +177,6 @@ module rotate_pipe (
 
   always_ff @(posedge gated_clk) begin
     s1_marker <= in_marker;
-    s1_last <= in_last;
     s1_slot <= in_slot;
     s1_k <= in_k;
     s1_gain <= in_gain;
@@ -222,7 +211,6 @@ module rotate_pipe (
 
   always_ff @(posedge gated_clk) begin
     s2_marker <= s1_marker;
-    s2_last <= s1_last;
     s2_slot <= s1_slot;
     s2_k <= s1_k;
     s2_gain <= s1_gain;
@@ -254,7 +242,6 @@ module rotate_pipe (
 
   always_ff @(posedge gated_clk) begin
     s3_marker <= s2_marker;
-    s3_last <= s2_last;
     s3_slot <= s2_slot;
     s3_k <= s2_k;
     s3_gain <= s2_gain;
@@ -291,7 +278,6 @@ module rotate_pipe (
 
   always_ff @(posedge gated_clk) begin
     s4_marker <= s3_marker;
-    s4_last <= s3_last;
     s4_slot <= s3_slot;
     s4_k <= s3_k;
     s4_gain <= s3_gain;
@@ -318,7 +304,6 @@ module rotate_pipe (
 
   always_ff @(posedge gated_clk) begin
     s5_marker <= s4_marker;
-    s5_last <= s4_last;
     s5_slot <= s4_slot;
     s5_k <= s4_k;
     s5_gain <= s4_gain;
@@ -347,7 +332,6 @@ module rotate_pipe (
 
   always_ff @(posedge gated_clk) begin
     s6_marker <= s5_marker;
-    s6_last <= s5_last;
     s6_slot <= s5_slot;
     s6_k <= s5_k;
     s6_gain <= s5_gain;
@@ -391,7 +375,6 @@ module rotate_pipe (
 
   always_ff @(posedge gated_clk) begin
     s7_marker <= s6_marker;
-    s7_last <= s6_last;
     s7_slot <= s6_slot;
     s7_k <= s6_k;
     s7_gain <= s6_gain;
@@ -420,7 +403,6 @@ module rotate_pipe (
 
   always_ff @(posedge gated_clk) begin
     s8_marker <= s7_marker;
-    s8_last <= s7_last;
     s8_slot <= s7_slot;
     s8_k <= s7_k;
     for (int j = 0; j < 3; j++) begin
@@ -446,7 +428,6 @@ module rotate_pipe (
 
   always_ff @(posedge gated_clk) begin
     out_marker <= s8_marker;
-    out_last <= s8_last;
     out_slot <= s8_slot;
     out_k <= s8_k;
     out_i <= gained_i[31:8];

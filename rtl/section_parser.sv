@@ -106,13 +106,17 @@ module section_parser (
   assign continuation_pair = frame == 2'b11;
 
   // Check the clear guard and the post-abort hold
+  // Rows 0 and 1 pass as soon as the clearing flag is seen. The drain reads and clears them without a
+  // pause from its start, and the pipe takes longer than that to write them.
   logic        guard_open;
+  logic        head_start;
   logic        issue_allowed;
   logic        group_end;
   logic        last_sample;
   logic        dead_lane;
 
-  assign guard_open    = !clearing[section_slot] || clear_position[section_slot] > 10'(k + 10'd32);
+  assign head_start    = k[9:4] == 6'd0;
+  assign guard_open    = !clearing[section_slot] || head_start || clear_position[section_slot] > k;
   assign issue_allowed = entry_valid && guard_open && !(k == 10'd0 && abort_hold);
   assign group_end     = prb_nibble == 2'd3 && prb_position == 4'd11;
   assign last_sample   = k == 10'd838;
