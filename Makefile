@@ -9,7 +9,7 @@ PYTHON ?= python3
 
 export NUM_CORES
 
-.PHONY: all ci ci-checks ci-flow model bench check-generated early check-floorplan picture lane-report reset-sim reset-sim-netlist reset-sim-bad clock-report-final check-final signoff clean
+.PHONY: all ci ci-checks ci-flow model bench check-generated early check-floorplan picture lane-report reset-sim reset-sim-netlist reset-sim-bad clock-report-final clock-report-bad check-final signoff clean
 
 all: place
 
@@ -92,6 +92,14 @@ clock-report-final: $(BUILD)/6_final.odb
 	CLOCK_ODB=$(BUILD)/6_final.odb CLOCK_SPEF=$(BUILD)/6_final_CORNER.spef \
 	  openroad -no_init -exit scripts/clock_report.tcl 2>&1 | tee $(BUILD)/logs/clock_report_final.log
 	grep -q '^clock_report: wrote' $(BUILD)/logs/clock_report_final.log
+
+# clock figures with bank 3's SRAM clock made late, which must fail
+clock-report-bad: $(BUILD)/6_final.odb $(LIB_STAMP)
+	mkdir -p build/clock_report_bad
+	! BUILD=build/clock_report_bad CLOCK_HOOK=tests/clock/late_sram_clock.tcl \
+	  CLOCK_ODB=$(BUILD)/6_final.odb CLOCK_SPEF=$(BUILD)/6_final_CORNER.spef \
+	  openroad -no_init -exit scripts/clock_report.tcl 2>&1 | tee build/clock_report_bad/bad.log
+	grep -q '^clock_report: FAIL, core_clk over the 80.0 ps skew target: skew .* at ss, skew .* at ff, global spread .* at ss, global spread .* at ff' build/clock_report_bad/bad.log
 
 # floorplan, threshold-voltage and scan targets of the routed layout
 check-final: $(BUILD)/6_final.odb

@@ -906,6 +906,31 @@ flop's clock-to-output at FF (about 35 to 45 ps). Each of the 592 SRAM inputs
 about one delay cell. About 600 are budgeted in the channels, under 40 um2.
 These figures rest on the SRAM's typical-only view and are estimates.
 
+Clock skew
+----------
+
+``core_clk`` is held to its 80 ps skew target by two figures, and each is
+measured at SS and at FF on the extracted layout. The sinks are the clock pins
+of every register and of every SRAM. The clock pin of a clock gate lies inside
+the tree and is not a sink.
+
+The pairwise skew is the largest skew between two sinks that a timing path
+joins, one launching and the other capturing. For each pair, the late arrival
+at one sink less the early arrival at the other is taken in both orders, and
+the larger of the two is reduced by the common path pessimism. That is the
+late less the early arrival at the last pin that the two clock paths share,
+which the timer also removes from its own setup and hold checks. The 5%
+derates therefore count only where the two clock paths differ.
+
+The global spread is the latest less the earliest arrival over all sinks, with
+every derate removed. The late arrival of each sink is used at both ends,
+because the kit's Liberty gives each input pin a range of capacitance and the
+early arrival is a few percent shorter even without derates. The global spread
+also covers sinks that no path joins.
+
+``scripts/clock_report.tcl`` reports both figures with the two pins of the
+worst pair, and fails when either is over 80 ps or cannot be measured.
+
 Power grid
 ==========
 
