@@ -56,10 +56,20 @@ set placed_growth 1.036
 set routed_growth 1.10
 set site_width 0.054
 set row_height 0.270
+set margin 1.08
 set core_area [expr {($routed_growth * $cell_area + $macro_area) / $utilization}]
+
+# Keep the die inside the outline goal of 34,000 um2
+# A larger netlist is packed above 52% rather than given a larger die. The
+# cap leaves 100 um2 for rounding to the site and row grid.
+set die_limit 33900.0
+set core_limit [expr {pow(sqrt($die_limit / $aspect) - 2 * $margin, 2) * $aspect}]
+if {$core_area > $core_limit} {
+  puts [format "floorplan: core of %.0f um2 at 52%% capped to %.0f um2 by the outline goal" $core_area $core_limit]
+  set core_area $core_limit
+}
 set core_width [expr {$site_width * round(sqrt($core_area / $aspect) / $site_width)}]
 set core_height [expr {$row_height * round($aspect * $core_width / $row_height)}]
-set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "floorplan: die %.3f x %.3f um (%.0f um2), core %.3f x %.3f um" $die_width $die_height \
@@ -73,6 +83,9 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 suppress_message PPL 70
+
+# Keep the summed cell area for the floorplan check
+odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
 
 # Order the SRAMs by bank
 # Bank b holds subcarriers k mod 8 = b, and the bank index is the only

@@ -21,9 +21,14 @@ check_antennas
 estimate_parasitics -global_routing
 puts "global_route: before repair"
 report_corners global_route_before_repair $reports/5_1_grt_before_repair_timing.txt
+# The estimate puts every pin of a net at the centre of its routing cell, so
+# on nets of many clustered loads it sees about a third less resistance to
+# the far loads than extraction does. Slew is therefore repaired 30% and
+# capacitance 20% below their limits, and setup with 20 ps of margin, the
+# 1st percentile of the slack that run 9 lost after extraction.
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 30 -max_utilization 70
+repair_design -slew_margin 30 -cap_margin 20
+repair_timing -setup -setup_margin 20 -repair_tns 30 -max_utilization 70
 repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
@@ -36,9 +41,19 @@ estimate_parasitics -global_routing
 set timing $reports/5_1_grt_timing.txt
 set results [report_corners global_route $timing]
 
-# Record the slow-corner setup slack that detailed routing is judged by
+# Count the pins over their slew limit at each corner
+set slew_pins {}
+foreach corner $corners {
+  set text [sta::redirect_string_begin; report_check_types -scenes $corner -max_slew -violators \
+    -max_count 1000000 -no_line_splits -digits 1; sta::redirect_string_end]
+  dict set slew_pins $corner [regexp -all -line {\(VIOLATED\)} $text]
+  puts "global_route: $corner slew [dict get $slew_pins $corner] pins over the limit"
+}
+
+# Record the slow-corner setup slack and slew that detailed routing is judged by
 set handle [open $reports/5_1_grt_gate.txt w]
 puts $handle "ss_setup_wns_ps [dict get $results {ss setup}]"
+puts $handle "ss_slew_pins [dict get $slew_pins ss]"
 close $handle
 puts "global_route: [vt_share]"
 sta::redirect_file_begin $reports/5_1_grt_area.txt

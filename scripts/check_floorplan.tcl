@@ -75,9 +75,11 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / $core_area}]
 
-# Hold a routed layout to 52% and an earlier one to the sizing's prediction
-# The floorplan sizes the core for the routed design from the synthesized
-# cell area and a growth factor for each stage, which are read from its script.
+# Hold each stage to the utilization that the sizing predicts
+# The floorplan sizes the core for 52% of the routed design from the
+# synthesized cell area, which it keeps in the database, and a growth factor
+# for each stage, which are read from its script. A routed layout is held to
+# 52%, or to the prediction where the outline goal capped the die.
 set stage [expr {[info exists ::env(FLOORPLAN_STAGE)] ? $::env(FLOORPLAN_STAGE) : "placed"}]
 if {$stage ni {global placed routed}} {
   puts "check_floorplan: FAIL, FLOORPLAN_STAGE '$stage' is not global, placed or routed"
@@ -95,8 +97,16 @@ foreach inst $macros {
   set box [$inst getBBox]
   set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
 }
-set synthesized [expr {($sizing(utilization) * $core_area - $macro_area) / $sizing(routed_growth)}]
+set property [odb::dbDoubleProperty_find $block synthesized_cell_area]
+if {$property eq "NULL"} {
+  puts "check_floorplan: FAIL, the database has no synthesized_cell_area from the floorplan"
+  exit 1
+}
+set synthesized [$property getValue]
 set target [expr {100.0 * ($sizing(${stage}_growth) * $synthesized + $macro_area) / $core_area}]
+if {$stage eq "routed"} {
+  set target [expr {max($target, 100.0 * $sizing(utilization))}]
+}
 result utilization [expr {abs($utilization - $target) <= 2.0}] \
   [format "%.1f%% of the core, %s (target %.1f +/- 2)" $utilization $stage $target]
 set logic_cells [expr {[dict get $vt_counts L] + [dict get $vt_counts R] + [dict get $vt_counts SL]}]
