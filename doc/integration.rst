@@ -455,31 +455,43 @@ whose run is named in `Outline and pins`_.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 30 70
 
-   * - View
+   * - File
      - Use
-   * - GDS
+   * - ``prach_combiner.gds``
      - The sign-off layout, to merge into your GDS under the cell ``prach_combiner`` (see `SRAM model`_ for the
        SRAM cells).
-   * - LEF abstract
-     - Outline, every pin on its layer and position, obstructions on M1 to M7 and the VDD and VSS straps on M7,
-       for floorplanning and routing your top.
-   * - Liberty at SS, TT and FF
-     - Timing models of the functional mode, one per corner, for top-level timing.
-   * - routed netlist
+   * - ``prach_combiner.lef``
+     - Outline, every pin on its layer and position, obstructions over the whole block on M1 to M7 and the VDD and
+       VSS straps on M7, for floorplanning and routing your top.
+   * - ``prach_combiner_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing models of the functional mode, one per corner, each written in a timer session of its own from that
+       corner's SPEF. They are written without the SDC's driving cell and input load, so that the top adds its own.
+       They keep the 5% OCV derate and the SRAM's 10% derate, so do not derate the model instance again.
+   * - ``prach_combiner.v``
      - The block's cells as placed, fill, taps and other physical-only cells included, for flat timing with the
        SPEF and for LVS.
-   * - netlist without physical-only cells
+   * - ``prach_combiner_logic.v``
      - The same netlist less fill, taps and the other physical-only cells, for simulation and equivalence.
-   * - SPEF of each extracted corner
-     - Parasitics of the routed netlist, read with ``-path`` and your instance name in a flat timing run.
-   * - SDC of ``func`` and ``shift``
-     - The constraints of each mode as plain SDC, readable without the sign-off command's Tcl file, for flat timing of the
-       block inside your top.
-   * - lane report
+   * - ``prach_combiner_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - Parasitics of the routed netlist, read with ``-path`` and your instance name in a flat timing run. ASAP7
+       has one set of extraction rules, so the three files hold the same values.
+   * - ``prach_combiner_func.sdc``, ``prach_combiner_shift.sdc``
+     - The constraints of each mode as plain SDC, written by the timer after reading the mode's SDC, with no
+       ``source`` of any other file. Their port delays name register clock pins inside the block
+       (``-reference_pin``), so they apply to the block netlist and not to the Liberty models alone.
+   * - ``prach_combiner_lanes.txt``
      - Setup and hold of every lane bit on both edges at SS and FF against the 300 ps window, with the three
-       spreads of each lane.
+       spreads of each lane, on the extracted parasitics.
+
+``make views`` fails when a view is missing or empty, or does not read back:
+the LEF and each Liberty model must load with the netlist's ports, names and
+directions, each SDC must read onto the routed netlist with every object
+found, each SPEF must annotate every net that has a load, the GDS must open
+with ``prach_combiner`` as its only top cell, and the lane report must hold
+every row. ``make views-bad`` shows each of these readbacks rejecting a bad
+input.
 
 The Liberty models stand in for the block's timing, and no check compares
 them with a flat run of the block inside your top. Run one flat timing session
