@@ -83,7 +83,7 @@
     "plusargs": [
       "+test=workload",
       "+test=arith",
-      "+test=stalls",
+      "+test=stalls +seed=7",
       "+test=deadline",
       "+test=framing",
       "+test=occasions",

@@ -89,9 +89,8 @@ Two-stream drain of ungrouped occasions
 The change that drains an ungrouped occasion on both drain streams, two
 subcarriers a cycle, with both clear streams behind them and a reopen guard
 of zero, was reviewed in the same way, from the requirements and the changed
-specification only. Its findings are D1 to D6. Their fixes are in the specification.
-The RTL and the bench of the change had not run when the table was written,
-so every outcome is open.
+specification only. Its findings are D1 to D6. Their fixes are in the specification and the
+RTL, and the outcomes come from the bench on the RTL of commit 848fe42.
 The reopen guard with a P that is current, the proof that clear 0 alone gives
 a valid P, the output FIFO and reorder bounds under any pattern of
 ``m_axis_tready``, the last beat, a core reset in mid-drain, deadline drains
@@ -100,21 +99,21 @@ and the drain lengths were worked through with the same cases and held.
 ====  ====================================================  ========  ==================================================  ==============================  ========================================
 No.   Failing case                                          Severity  Fix, or reason for none                             Test or run                     Outcome
 ====  ====================================================  ========  ==================================================  ==============================  ========================================
-D1    Slot 1's packet leaves 17 committed beats unaccepted  high      P is 0 while the clearing flag is low and after a   Directed bench case with the    open: fixed in the specification, RTL
-      with ``m_axis_tready`` low. Slot 0's drain starts in            core reset, and P and the flag reach the parsers    drain held at its start by the  and bench not yet run
-      cycle F, a new occasion opens in slot 0, and its                through the same registers, never later than two    room check, and a bench
-      parser presents sample 0 at F + 2, when the clearing            cycles after the record is freed (Clear position).  assertion that no pipe reads
-      flag rises. P is 0 from F, but it reaches the parser                                                                word k of a clearing slot
-      through three extra registers, which Clear position                                                                 before the clear of k
+D1    Slot 1's packet leaves 17 committed beats unaccepted  high      P is 0 while the clearing flag is low and after a   Directed bench case with the    passes (commit 848fe42): the held start
+      with ``m_axis_tready`` low. Slot 0's drain starts in            core reset, and P and the flag reach the parsers    drain held at its start by the  in ``+test=stalls``, every packet bit-
+      cycle F, a new occasion opens in slot 0, and its                through the same registers, never later than two    room check, and a bench         exact. The bench cannot see inside the
+      parser presents sample 0 at F + 2, when the clearing            cycles after the record is freed (Clear position).  assertion that no pipe reads    design, so the assertion on pipe writes
+      flag rises. P is 0 from F, but it reaches the parser                                                                word k of a clearing slot       is replaced by the packet comparison,
+      through three extra registers, which Clear position                                                                 before the clear of k           which a premature write always breaks.
       allows, so the parser still sees 839 from the slot's
       previous drain and issues sample 0. The pipe adds it
       into the old sum of word 0 before stream 0 can read
       it. The old packet carries the new sample, and clear
       0 then zeroes it.
-D2    Throughput says that occasions of two or more         high      The handover is shortened for every occasion shape  ``+test=workload`` phases with  open: fixed in the specification, RTL
-      sections are limited by the lanes. A grouped                    by the fix of D3, and the specification states      two-section grouped occasions   and bench not yet run
-      occasion of two sections, one on each lane, holds               that the same handover applies to grouped           and with two-section ungrouped
-      both slots, so each lane's next section waits for               occasions of one section a lane and to ungrouped    occasions on one lane, at most
+D2    Throughput says that occasions of two or more         high      The handover is shortened for every occasion shape  ``+test=workload`` phases with  passes: 479.9 cycles for grouped
+      sections are limited by the lanes. A grouped                    by the fix of D3, and the specification states      two-section grouped occasions   occasions of one section a lane and
+      occasion of two sections, one on each lane, holds               that the same handover applies to grouped           and with two-section ungrouped  475.9 for ungrouped occasions on one
+      both slots, so each lane's next section waits for               occasions of one section a lane and to ungrouped    occasions on one lane, at most  lane (commit 848fe42)
       the drain start and the clear of subcarrier 0 in the            occasions whose sections come on one lane (One-     480 cycles a repetition
       same way as one-section occasions (30 to 38 cycles              section occasions).
       on slot 1, where P follows clear 1). Both lanes lose
@@ -123,9 +122,9 @@ D2    Throughput says that occasions of two or more         high      The handov
       occasions of four sections, and ungrouped occasions
       of two sections that both come on one lane, give
       474.4 + 12.5 / 2 = 480.7.
-D3    One-section occasions on both lanes. The drains fit   high      A section that ends normally completes when its     Steady-state one-section run    open: fixed in the specification, RTL
-      (2 x 437 = 874 < 948.9), but from the issue of                  parser issues subcarrier 838, with the bound that   as in D4                        and bench not yet run
-      sample 838 to the next section's sample 0 the parser            the drain reaches rows 102 to 104 only after their
+D3    One-section occasions on both lanes. The drains fit   high      A section that ends normally completes when its     Steady-state one-section run    passes: 477.2 cycles a repetition in the
+      (2 x 437 = 874 < 948.9), but from the issue of                  parser issues subcarrier 838, with the bound that   as in D4                        steady state (commit 848fe42), 847.8
+      sample 838 to the next section's sample 0 the parser            the drain reaches rows 102 to 104 only after their                                  before
       waits 29 to 37 cycles (pipe 10, ``bank_align`` 1 to             last writes (Occasions). A parser may issue
       8, write 5, drain start 2, first read 6 or 7, clear             subcarriers 0 to 15 once it sees the clearing
       and P 5) against about 7. Less the 1.2 cycles of                flag, and a drain starts only with room for its
@@ -133,16 +132,16 @@ D3    One-section occasions on both lanes. The drains fit   high      A section 
       section, so the steady state is about 974 / 2 = 487             without a pause before any such sample is written
       cycles a repetition, 7 over 480.                                (Reopen guard). The estimated handover cost falls
                                                                       from about 25 to about 2 cycles a lane section.
-D4    The bench's one-section figure runs from the first    medium    Adopted as stated: the one-section figure is half   ``+test=workload``, one-        open: fixed in the specification, RTL
-      to the last ``m_axis_tlast`` of eight occasions and             the longer lane period, measured from each lane's   section phase                   and bench not yet run
-      contains the one-time shift of about 434 cycles. It             own ``m_axis_tlast`` spacing after its first
+D4    The bench's one-section figure runs from the first    medium    Adopted as stated: the one-section figure is half   ``+test=workload``, one-        adopted: the workload measures each lane
+      to the last ``m_axis_tlast`` of eight occasions and             the longer lane period, measured from each lane's   section phase                   over 20 occasions and reports half the
+      contains the one-time shift of about 434 cycles. It             own ``m_axis_tlast`` spacing after its first                                        longer period
       reads (3 x 974 + 434) / 7 = 479 and passes, while               packet over at least 16 occasions a lane (One-
       the steady state is 487. A design with a steady                 section occasions).
       state of 481 cycles (962 a lane) would read (3 x 962
       + 434) / 7 = 474.
-D5    Slot 0 drains with ``m_axis_tready`` low, and slot    medium    A drain starts only when no drain is busy and the   Directed case in                open: fixed in the specification, RTL
-      1's record is ready and waits. A new occasion opens             output stage has room for its first two rows.       ``+test=deadline`` for both     and bench not yet run
-      in slot 0, and its only section is cut short by a               Ready records start in the order in which they      orders, and the matching model
+D5    Slot 0 drains with ``m_axis_tready`` low, and slot    medium    A drain starts only when no drain is busy and the   Directed case in                passes for both orders (commit 848fe42);
+      1's record is ready and waits. A new occasion opens             output stage has room for its first two rows.       ``+test=deadline`` for both     the same-cycle tie cannot be set up from
+      in slot 0, and its only section is cut short by a               Ready records start in the order in which they      orders, and the matching model  the ports and is not tested
       start pair right after its header pair, so its abort            became ready, slot 0 first in the same cycle        test
       marker completes it and its record is ready as well.            (Drain order and special cases).
       When slot 0's drain ends, two records are ready and
@@ -151,9 +150,9 @@ D5    Slot 0 drains with ``m_axis_tready`` low, and slot    medium    A drain st
       slot's drain, which would start a second drain on
       slot 0 while the first still runs. Two records that
       become late in the same cycle meet in the same way.
-D6    An ungrouped packet has 105 rows, so it ends with a   low       The merge starts with stream 0 at beat 0 of every   ``+test=workload`` with back-   open: fixed in the specification, RTL
-      row of stream 0 (beats 416 to 419), and the next                packet (Output stage).                              to-back ungrouped packets       and bench not yet run
-      ungrouped packet starts with one. A merge that keeps                                                                under random ``m_axis_tready``
+D6    An ungrouped packet has 105 rows, so it ends with a   low       The merge starts with stream 0 at beat 0 of every   ``+test=workload`` with back-   passes: eight back-to-back ungrouped
+      row of stream 0 (beats 416 to 419), and the next                packet (Output stage).                              to-back ungrouped packets       packets under tready bursts (commit
+      ungrouped packet starts with one. A merge that keeps                                                                under random ``m_axis_tready``  848fe42)
       alternating four beats from stream 0 and four from
       stream 1 across packets takes the next packet's
       beats 4 to 7 before its beats 0 to 3.

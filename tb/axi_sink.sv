@@ -15,10 +15,14 @@ module axi_sink
   input  logic [7:0]  tuser
 );
 
-  // Ready pattern: 0 always ready, 1 random with the given percentage, 2 long stalls, 3 held low
+  // Ready pattern: 0 always ready, 1 random with the given percentage, 2 long stalls, 3 held low,
+  // 4 bursts of 1 to burst_max ready cycles between 1 to gap_max stalled ones
   int mode = 0;
   int ready_percent = 100;
   int stall_cycles = 0;
+  int burst_max = 4;
+  int gap_max = 12;
+  int burst_left = 0;
 
   received_packet packet;
   int packets = 0;
@@ -52,6 +56,19 @@ module axi_sink
         end
         if ($urandom_range(0, 199) == 0)
           stall_cycles = $urandom_range(20, 300);
+        return 1'b1;
+      end
+      4: begin
+        if (burst_left > 0) begin
+          burst_left--;
+          return 1'b1;
+        end
+        if (stall_cycles > 0) begin
+          stall_cycles--;
+          return 1'b0;
+        end
+        burst_left = $urandom_range(0, burst_max - 1);
+        stall_cycles = $urandom_range(1, gap_max);
         return 1'b1;
       end
       default: return 1'b0;

@@ -495,10 +495,11 @@ package combiner_model_pkg;
   endfunction
 
   // Engine rule: at most two occasions being sent, one if it is grouped; a use is named by its own number
+  localparam int USES = 256;
   bit rule_enabled = 0;
-  int rule_left[32];
-  bit rule_active[32];
-  bit rule_grouped[32];
+  int rule_left[USES];
+  bit rule_active[USES];
+  bit rule_grouped[USES];
 
   function automatic void plan_occasion(int occasion, int sections, bit grouped);
     rule_left[occasion] = sections;
@@ -515,7 +516,7 @@ package combiner_model_pkg;
       return 1;
     active = 0;
     any_grouped = 0;
-    for (int o = 0; o < 32; o++)
+    for (int o = 0; o < USES; o++)
       if (rule_active[o]) begin
         active++;
         any_grouped |= rule_grouped[o];

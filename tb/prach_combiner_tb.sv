@@ -495,12 +495,87 @@ module prach_combiner_tb;
     return cycles_total / sections_after_first;
   endfunction
 
+  // Mean tlast spacing of one lane's packets after its first packet
+  function automatic real lane_period(string what, expected_packet packets[$]);
+    realtime first;
+    realtime last;
+    real period;
+    if (packets.size() < 2) begin
+      fail($sformatf("%s: %0d packets, too few for a period", what, packets.size()));
+      return 0.0;
+    end
+    first = packets[0].departure;
+    last = packets[0].departure;
+    foreach (packets[n]) begin
+      if (packets[n].departure < first)
+        first = packets[n].departure;
+      if (packets[n].departure > last)
+        last = packets[n].departure;
+    end
+    period = (last - first) / core_period / (packets.size() - 1);
+    progress($sformatf("%s: %0d packets, %.1f cycles between tlasts", what, packets.size(), period));
+    return period;
+  endfunction
+
+  function automatic int single_shift(int number);
+    return (number < 8) ? number : number % 16;
+  endfunction
+
+  function automatic real longer(real a, real b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // Drain length with tready held high, from the first beat to tlast
+  function automatic void check_drain_lengths(expected_packet packets[$]);
+    real span;
+    real longest[2];
+    int over[2];
+    int count[2];
+    int limit[2];
+    string kind[2];
+    limit[0] = 423;
+    limit[1] = 840;
+    kind[0] = "ungrouped";
+    kind[1] = "grouped";
+    for (int g = 0; g < 2; g++) begin
+      longest[g] = 0.0;
+      over[g] = 0;
+      count[g] = 0;
+    end
+    foreach (packets[n]) begin
+      int g;
+      g = packets[n].grouped;
+      span = (packets[n].departure - packets[n].arrival) / core_period;
+      count[g]++;
+      if (span > longest[g])
+        longest[g] = span;
+      if (span > limit[g] + 0.5)
+        over[g]++;
+    end
+    for (int g = 0; g < 2; g++)
+      progress($sformatf("%0d %s packets, longest %.0f cycles from the first beat to tlast, limit %0d, %0d over it",
+                         count[g], kind[g], longest[g], limit[g], over[g]));
+    for (int g = 0; g < 2; g++)
+      if (over[g] != 0)
+        fail($sformatf("workload: %0d of %0d %s packets took more than %0d cycles from the first beat to tlast with tready high, longest %.0f",
+                       over[g], count[g], kind[g], limit[g], longest[g]));
+      else if (count[g] != 0)
+        pass_check();
+  endfunction
+
   task automatic run_workload();
     expected_packet sustained[$];
-    expected_packet singles[$];
+    expected_packet singles[2][$];
+    expected_packet grouped_pairs[$];
+    expected_packet lane_pairs[2][$];
+    expected_packet timed[$];
     contribution parts[$];
+    contribution c;
     real per_repetition;
     real per_single;
+    real per_grouped;
+    real per_lane_pair;
+    int use_id;
 
     setup_rus(0);
     for (int o = 0; o < 5; o++)
@@ -520,41 +595,129 @@ module prach_combiner_tb;
                          (sustained[n].departure - sustained[n].arrival) / core_period));
     progress($sformatf("lane A waited %0d pair times for credits and %0d for the engine rule; lane B %0d and %0d",
                        lane_a.credit_waits, lane_a.rule_waits, lane_b.credit_waits, lane_b.rule_waits));
+    lane_a.verbose = 0;
+    lane_b.verbose = 0;
 
-    // One-section occasions, alternating lanes
+    // One-section occasions, 20 a lane, lane A with the even occasions and lane B with the odd ones
+    // An open consumes the arming and only eight entries exist, so from the ninth use on each
+    // occasion is armed again by a configuration that its lane sends one section ahead of it.
     for (int o = 0; o < 8; o++)
       send_occasion(o % 2, o, 1, 16'hffff, o, 0);
-    wait_idle("workload single configuration");
-    progress("eight one-section occasions");
-    for (int n = 0; n < 8; n++) begin
-      contribution c;
-      plan_occasion(8 + n, 1, 0);
-      c = make_part($urandom_range(0, 31));
-      void'(send_data(n % 2, n, c, 8 + n));
+    wait_idle("workload one-section configuration");
+    progress("20 one-section occasions a lane at full rate");
+    use_id = 8;
+    for (int j = 0; j < 20; j++)
+      for (int lane = 0; lane < 2; lane++) begin
+        int u;
+        u = 2 * j + lane;
+        plan_occasion(use_id + u, 1, 0);
+        c = make_part($urandom_range(0, 31));
+        void'(send_data(lane, u % 8, c, use_id + u));
+        parts.delete();
+        parts.push_back(c);
+        singles[lane].push_back(expect_one(u % 8, 0, single_shift(u), $sformatf("workload one-section use %0d, occasion %0d",
+                                                                                u, u % 8), parts));
+        if (j + 2 >= 4 && j + 2 < 20)
+          send_occasion(lane, (u + 4) % 8, 1, 16'hffff, single_shift(u + 4), 0);
+      end
+    use_id += 40;
+    wait_packets("workload one-section occasions", 80000);
+    wait_idle("workload one-section end");
+
+    // Grouped occasions of two sections, group 0 on lane A and group 1 on lane B
+    // The configurations of later uses alternate between the lanes, so that each lane carries half.
+    for (int o = 0; o < 8; o++)
+      send_occasion(o % 2, o, 2, 16'hffff, 3, 1);
+    wait_idle("workload grouped two-section configuration");
+    progress("12 grouped occasions of one section a lane");
+    for (int u = 0; u < 12; u++) begin
+      contribution cb;
+      plan_occasion(use_id + u, 2, 1);
+      c = make_part(u % 16);
+      cb = make_part(16 + (u + 5) % 16);
+      void'(send_data(0, u % 8, c, use_id + u));
+      void'(send_data(1, u % 8, cb, use_id + u));
       parts.delete();
       parts.push_back(c);
-      singles.push_back(expect_one(n, 0, n, $sformatf("workload single occasion %0d", n), parts));
+      parts.push_back(cb);
+      grouped_pairs.push_back(expect_one(u % 8, 1, 3, $sformatf("workload grouped two-section use %0d, occasion %0d", u,
+                                                                 u % 8), parts));
+      if (u + 2 >= 8 && u + 2 < 12)
+        send_occasion(u % 2, (u + 2) % 8, 2, 16'hffff, 3, 1);
     end
-    wait_packets("workload single occasions", 30000);
+    use_id += 12;
+    wait_packets("workload grouped two-section occasions", 40000);
+    wait_idle("workload grouped two-section end");
+
+    // Ungrouped occasions of two sections that both come on one lane
+    for (int o = 0; o < 8; o++)
+      send_occasion(o % 2, o, 2, 16'hffff, 5, 0);
+    wait_idle("workload one-lane configuration");
+    progress("8 ungrouped occasions a lane, both sections of each on one lane");
+    for (int j = 0; j < 8; j++)
+      for (int lane = 0; lane < 2; lane++) begin
+        contribution second;
+        int u;
+        u = 2 * j + lane;
+        plan_occasion(use_id + u, 2, 0);
+        c = make_part((2 * u) % 32);
+        second = make_part((2 * u + 1) % 32);
+        void'(send_data(lane, u % 8, c, use_id + u));
+        void'(send_data(lane, u % 8, second, use_id + u));
+        parts.delete();
+        parts.push_back(c);
+        parts.push_back(second);
+        lane_pairs[lane].push_back(expect_one(u % 8, 0, 5, $sformatf("workload one-lane use %0d, occasion %0d", u, u % 8),
+                                              parts));
+        if (j + 2 >= 4 && j + 2 < 8)
+          send_occasion(lane, (u + 4) % 8, 2, 16'hffff, 5, 0);
+      end
+    wait_packets("workload one-lane occasions", 60000);
     wait_idle("workload end");
     rule_enabled = 0;
 
-    // The 32-section figure fails the run above 480 cycles per repetition.
-    // The one-section figure is drain-limited near 840 and is printed without failing the run.
+    // Rates of every phase
     per_repetition = repetition_rate("32-section occasions", sustained, 4 * 32);
-    per_single = repetition_rate("one-section occasions", singles, 7);
+    per_single = longer(lane_period("one-section occasions, lane A", singles[0]),
+                        lane_period("one-section occasions, lane B", singles[1])) / 2.0;
+    per_grouped = lane_period("grouped two-section occasions", grouped_pairs) / 2.0;
+    per_lane_pair = longer(lane_period("one-lane occasions, lane A", lane_pairs[0]),
+                           lane_period("one-lane occasions, lane B", lane_pairs[1])) / 4.0;
     $display("FIGURE cycles_per_repetition %.1f", per_repetition);
     $display("FIGURE cycles_per_repetition_single %.1f", per_single);
+    progress($sformatf("cycles per repetition: 32-section %.1f, one-section %.1f, grouped two-section %.1f, one-lane two-section %.1f",
+                       per_repetition, per_single, per_grouped, per_lane_pair));
+
+    // Check the drain rate of every packet, since tready stays high throughout
+    foreach (sustained[n])
+      timed.push_back(sustained[n]);
+    for (int lane = 0; lane < 2; lane++) begin
+      foreach (singles[lane][n])
+        timed.push_back(singles[lane][n]);
+      foreach (lane_pairs[lane][n])
+        timed.push_back(lane_pairs[lane][n]);
+    end
+    foreach (grouped_pairs[n])
+      timed.push_back(grouped_pairs[n]);
+    check_drain_lengths(timed);
+
+    // Hold the multi-section phases to 480 cycles a repetition
+    // The one-section figure goes to the sign-off goal and does not fail the run.
+    if (per_single > 480.0)
+      progress($sformatf("one-section occasions at %.1f cycles per repetition, above the goal of 480", per_single));
     if (per_repetition > 480.0)
-      fail($sformatf("workload: %.1f cycles per repetition, above 480", per_repetition));
+      fail($sformatf("workload: %.1f cycles per repetition for 32-section occasions, above 480", per_repetition));
     else
       pass_check();
-
-    // Check one beat a cycle for grouped packets and one every two cycles for ungrouped ones
-    foreach (sustained[n])
-      if (sustained[n].departure - sustained[n].arrival > 850.0 * core_period)
-        fail($sformatf("workload: %s took %.0f cycles with tready high, expected about 839", sustained[n].label,
-                       (sustained[n].departure - sustained[n].arrival) / core_period));
+    if (per_grouped > 480.0)
+      fail($sformatf("workload: %.1f cycles per repetition for grouped two-section occasions, above 480", per_grouped));
+    else
+      pass_check();
+    if (per_lane_pair > 480.0)
+      fail($sformatf("workload: %.1f cycles per repetition for two-section occasions on one lane, above 480",
+                     per_lane_pair));
+    else
+      pass_check();
   endtask
 
   // Arithmetic corners
@@ -666,6 +829,7 @@ module prach_combiner_tb;
   task automatic run_stalls();
     contribution parts[$];
     contribution c;
+    lane_section s;
 
     setup_rus(0);
     for (int o = 1; o < 5; o++)
@@ -715,6 +879,119 @@ module prach_combiner_tb;
     sink.mode = 1;
     sink.ready_percent = 80;
     wait_packets("stalls reopen", 20000);
+
+    // Back-to-back packets under bursts of tready
+    progress("eight one-section occasions back to back with tready in bursts");
+    for (int o = 0; o < 8; o++)
+      send_occasion(o % 2, o, 1, 16'hffff, (3 * o) % 16, 0);
+    wait_idle("back-to-back configuration");
+    sink.mode = 4;
+    sink.burst_max = 6;
+    sink.gap_max = 8;
+    for (int o = 0; o < 8; o++) begin
+      parts.delete();
+      c = make_part($urandom_range(0, 31));
+      void'(send_data(o % 2, o, c));
+      parts.push_back(c);
+      void'(expect_one(o, 0, (3 * o) % 16, $sformatf("stalls back-to-back occasion %0d", o), parts));
+    end
+    wait_packets("stalls back-to-back", 60000);
+
+    // Grouped packets back to back under random tready
+    progress("two grouped occasions back to back with random tready");
+    sink.mode = 1;
+    sink.ready_percent = 50;
+    send_occasion(0, 1, 2, 16'hffff, 6, 1);
+    send_occasion(1, 2, 2, 16'hffff, 2, 1);
+    wait_idle("grouped back-to-back configuration");
+    for (int o = 1; o < 3; o++) begin
+      contribution cb;
+      parts.delete();
+      c = make_part($urandom_range(0, 15));
+      cb = make_part($urandom_range(16, 31));
+      void'(send_data(0, o, c));
+      void'(send_data(1, o, cb));
+      parts.push_back(c);
+      parts.push_back(cb);
+      void'(expect_one(o, 1, (o == 1) ? 6 : 2, $sformatf("stalls grouped back-to-back occasion %0d", o), parts));
+    end
+    wait_packets("stalls grouped back-to-back", 40000);
+
+    // A drain stepped by single tready cycles while a new occasion waits at the guard in its slot
+    progress("occasion 2 opens in the slot of the paused drain of occasion 1, occasion 3 holds the other slot; tready then comes a cycle at a time");
+    send_occasion(0, 1, 1, 16'hffff, 2, 0);
+    send_occasion(1, 3, 2, 16'hffff, 3, 0);
+    send_occasion(0, 2, 1, 16'hffff, 4, 0);
+    wait_idle("stepped drain configuration");
+    sink.mode = 3;
+    parts.delete();
+    c = make_part(1);
+    void'(send_data(0, 1, c));
+    parts.push_back(c);
+    void'(expect_one(1, 0, 2, "stalls stepped occasion 1", parts));
+    parts.delete();
+    c = make_part(2);
+    void'(send_data(0, 2, c));
+    parts.push_back(c);
+    void'(expect_one(2, 0, 4, "stalls stepped occasion 2 behind the clear", parts));
+    parts.delete();
+    c = make_part(20);
+    void'(send_data(1, 3, c));
+    parts.push_back(c);
+    c = make_part(21);
+    s = data_section(3, c);
+    s.not_before = $realtime + 3000.0;
+    push(1, s);
+    parts.push_back(c);
+    void'(expect_one(3, 0, 3, "stalls stepped occasion 3", parts));
+    cycles(2500);
+    if (sink.packets != packets_checked)
+      fail("stalls: packet count mismatch before the stepped drain");
+    sink.mode = 4;
+    sink.burst_max = 1;
+    sink.gap_max = 20;
+    wait_packets("stalls stepped drain", 60000);
+
+    // A drain held at its start by the beats of the previous packet, with a new occasion waiting for its slot
+    progress("occasion 3 waits for room behind the beats of occasion 1 while occasion 4 holds the slot of occasion 1; occasion 2 then opens in the slot of occasion 3");
+    send_occasion(0, 1, 1, 16'hffff, 5, 0);
+    send_occasion(1, 3, 1, 16'hffff, 6, 0);
+    send_occasion(0, 4, 2, 16'hffff, 7, 0);
+    send_occasion(1, 2, 1, 16'hffff, 8, 0);
+    wait_idle("held start configuration");
+    sink.mode = 3;
+    parts.delete();
+    c = make_part(4);
+    void'(send_data(0, 1, c));
+    parts.push_back(c);
+    void'(expect_one(1, 0, 5, "stalls held start occasion 1", parts));
+    parts.delete();
+    c = make_part(5);
+    s = data_section(3, c);
+    s.not_before = $realtime + 200.0;
+    push(1, s);
+    parts.push_back(c);
+    void'(expect_one(3, 0, 6, "stalls held start occasion 3", parts));
+    parts.delete();
+    c = make_part(6);
+    void'(send_data(0, 4, c));
+    parts.push_back(c);
+    c = make_part(7);
+    s = data_section(4, c);
+    s.not_before = $realtime + 12000.0;
+    push(0, s);
+    parts.push_back(c);
+    void'(expect_one(4, 0, 7, "stalls held start occasion 4", parts));
+    parts.delete();
+    c = make_part(8);
+    void'(send_data(1, 2, c));
+    parts.push_back(c);
+    void'(expect_one(2, 0, 8, "stalls held start occasion 2 in the slot of occasion 3", parts));
+    cycles(1500);
+    sink.mode = 4;
+    sink.burst_max = 1;
+    sink.gap_max = 12;
+    wait_packets("stalls held start", 60000);
     sink.mode = 0;
   endtask
 
@@ -722,6 +999,7 @@ module prach_combiner_tb;
   task automatic run_deadline();
     contribution parts[$];
     contribution c;
+    lane_section s;
     expected_packet e;
     expected_packet e2;
     expected_packet e3;
@@ -862,6 +1140,55 @@ module prach_combiner_tb;
     parts.push_back(c);
     void'(expect_one(6, 0, 4, "deadline occasion 6 after the dead lane", parts));
     wait_packets("after dead lane");
+
+    // Two records that become ready while a drain runs start in the order in which they became ready
+    for (int order = 0; order < 2; order++) begin
+      expected_packet first;
+      expected_packet second;
+      realtime start;
+      progress($sformatf("occasion 1 drains with tready low; %s", (order == 0) ?
+                         "aborted occasion 3 in its slot is ready before late occasion 2" :
+                         "late occasion 2 is ready before aborted occasion 3 in the slot of occasion 1"));
+      send_occasion(0, 1, 1, 16'hffff, 4, 0);
+      send_occasion(1, 2, 2, 18, 4, 0);
+      send_occasion(0, 3, 1, 16'hffff, 4, 0);
+      wait_idle("drain order configuration");
+      sink.mode = 3;
+      start = $realtime + 20.0;
+      parts.delete();
+      c = make_part(12);
+      s = data_section(1, c);
+      s.not_before = start;
+      push(0, s);
+      parts.push_back(c);
+      e = expect_one(1, 0, 4, "deadline drain order occasion 1", parts);
+      parts.delete();
+      c = make_part(13);
+      s = data_section(2, c);
+      s.not_before = start;
+      push(1, s);
+      parts.push_back(c);
+      e2 = expect_one(2, 0, 4, "deadline drain order late occasion 2", parts, 1, 1, 0);
+      parts.delete();
+      c = make_part(14);
+      s = short_section(3, c, 0, 1);
+      s.not_before = (order == 0) ? start : start + 1400.0;
+      push(0, s);
+      parts.push_back(c);
+      e3 = expect_one(3, 0, 4, "deadline drain order aborted occasion 3", parts, 0, 1, 0);
+      cycles(2400);
+      if (sink.packets != packets_checked)
+        fail("deadline: packet count mismatch while tready is low");
+      sink.mode = 0;
+      wait_packets("drain order", 20000);
+      first = (order == 0) ? e3 : e2;
+      second = (order == 0) ? e2 : e3;
+      if (!(e.arrival < first.arrival && first.arrival < second.arrival))
+        fail($sformatf("deadline: packets of occasions 1, 2 and 3 began at %.1f, %.1f and %.1f ns, expected %s", e.arrival,
+                       e2.arrival, e3.arrival, (order == 0) ? "1, 3, 2" : "1, 2, 3"));
+      else
+        pass_check();
+    end
   endtask
 
   // Lane reset in a section, framing errors, reserved type
@@ -1616,8 +1943,10 @@ module prach_combiner_tb;
     int seed;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
-    if ($value$plusargs("seed=%d", seed))
+    if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
+      $display("[%0t ps] %s: seed %0d", $time, test, seed);
+    end
     test_name = test;
     build_quarter_table();
     clear_shadow();
