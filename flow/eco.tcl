@@ -118,34 +118,186 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Count the cells placed anew
-set moved 0
+# Collect the nets of every new, moved, resized or reconnected cell
+set touched {}
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange [cell_state $inst] 0 2]} {
-    incr moved
+  set now [cell_state $inst]
+  if {[dict exists $before $name]} {
+    set old [dict get $before $name]
+    dict unset before $name
+    if {$old eq $now} continue
+    if {[lrange $old 0 2] ne [lrange $now 0 2]} {
+      lappend moved $inst
+    }
+  } else {
+    lappend moved $inst
+  }
+  foreach net [lindex $now 3] {
+    dict set touched $net 1
   }
 }
 
-# Unroute every signal and clock net
-# A partial reroute stopped twice on DRT-1231, at pins that no change had
-# touched but whose access point a new or moved cell had taken. With every
-# wire removed the router picks all access points afresh.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# Add the nets that a removed buffer leaves behind
+foreach {name old} $before {
+  foreach net [lindex $old 3] {
+    dict set touched $net 1
   }
-  incr rerouted
 }
-puts "eco: [llength $changed] new or resized cells, $moved placed anew"
+
+# Add the nets of the cells beside each new, moved or resized cell
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  for {set row [expr {[$box yMin] / $row_height}]} {$row * $row_height < [$box yMax]} {incr row} {
+    dict lappend rows $row $inst
+  }
+}
+set neighbours {}
+foreach inst $moved {
+  set box [$inst getBBox]
+  set x_min [expr {[$box xMin] - $row_height}]
+  set x_max [expr {[$box xMax] + $row_height}]
+  set first [expr {[$box yMin] / $row_height - 1}]
+  set last [expr {([$box yMax] - 1) / $row_height + 1}]
+  for {set row $first} {$row <= $last} {incr row} {
+    if {![dict exists $rows $row]} continue
+    foreach other [dict get $rows $row] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < $x_min || [$other_box xMin] > $x_max || $other in $moved} continue
+      dict set neighbours [$other getName] $other
+    }
+  }
+}
+foreach other [dict values $neighbours] {
+  foreach iterm [$other getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+
+# Add the kept nets that reach a pin on a router window edge
+# The router's first pass cuts kept wires at the edges of windows of 7 routing
+# cells. A cut that lies on a pin whose access points are all across the edge
+# stops the router with DRT-1231 (net388 at the SE pin of
+# u_ru_table.step[20][2] in run 9), so such nets are rerouted as well.
+set grid_x [[$block getGCellGrid] getGridX]
+set grid_y [[$block getGCellGrid] getGridY]
+set window_x [expr {7 * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
+set window_y [expr {7 * ([lindex $grid_y 1] - [lindex $grid_y 0])}]
+set decoder [odb::dbWireDecoder]
+set edge_nets {}
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getName]] || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set cuts {}
+    set edge [expr {[lindex $grid_x 0] + ([$box xMax] - 1 - [lindex $grid_x 0]) / $window_x * $window_x}]
+    if {$edge > [$box xMin]} {
+      lappend cuts x $edge
+    }
+    set edge [expr {[lindex $grid_y 0] + ([$box yMax] - 1 - [lindex $grid_y 0]) / $window_y * $window_y}]
+    if {$edge > [$box yMin]} {
+      lappend cuts y $edge
+    }
+    if {[llength $cuts]} {
+      lappend pins $iterm $box $cuts
+    }
+  }
+  if {![llength $pins]} continue
+  set points {}
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT} {
+      lappend points [$decoder getPoint]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lappend points [lrange [$decoder getPoint_ext] 0 1]
+    }
+  }
+  foreach {iterm box cuts} $pins {
+    set location [[$iterm getInst] getLocation]
+    set access {}
+    foreach point [$iterm getPrefAccessPoints] {
+      lappend access [expr {[lindex $location 0] + [lindex [$point getPoint] 0]}] \
+        [expr {[lindex $location 1] + [lindex [$point getPoint] 1]}]
+    }
+    foreach point $points {
+      lassign $point x y
+      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+      foreach {axis edge} $cuts {
+        set on_edge [expr {$axis eq "x" ? $x == $edge : $y == $edge}]
+        set reached 0
+        foreach {access_x access_y} $access {
+          if {($axis eq "x" && $access_x == $edge) || ($axis eq "y" && $access_y == $edge)} {
+            set reached 1
+          }
+        }
+        if {$on_edge && !$reached} {
+          dict set edge_nets [$net getName] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] at $axis = $edge"
+        }
+      }
+    }
+  }
+}
+foreach {name pin} $edge_nets {
+  puts "eco: $name reaches $pin on a router window edge"
+  dict set touched $name 1
+}
+
+# Report the changes
+puts "eco: [llength $changed] new or resized cells, [llength $moved] placed anew, [dict size $neighbours] beside them"
+puts "eco: [dict size $edge_nets] kept nets reach a pin on a router window edge"
+
+# Unroute the collected nets, or every net for a whole-block reroute
+proc unroute {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$name eq "" || $net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr count
+  }
+  return $count
+}
+set all_nets {}
+foreach net [$block getNets] {
+  lappend all_nets [$net getName]
+}
+set full_reroute [expr {[info exists ::env(ECO_FULL_REROUTE)] && $::env(ECO_FULL_REROUTE) eq "1"}]
+if {$full_reroute} {
+  puts "eco: ECO_FULL_REROUTE=1, rerouting the whole block"
+  set rerouted [unroute $all_nets]
+} else {
+  set rerouted [unroute [dict keys $touched]]
+}
 puts "eco: $rerouted nets to reroute"
 
-# Route every net again
+# Route the unrouted nets
+# Should the router still stop on DRT-1231, every signal wire is removed and
+# the whole block is routed again from the kept guides, as a full reroute
+# takes an access point for every pin afresh.
 global_route -end_incremental
-detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
+if {[catch {detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1} message]} {
+  if {$full_reroute || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  puts "eco: detailed route stopped on $message, rerouting the whole block"
+  set rerouted [unroute $all_nets]
+  puts "eco: $rerouted nets to reroute"
+  detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
+}
 set violations [detailed_route_num_drvs]
 puts "eco: detailed route left $violations violations"
 if {$violations > 0} {
