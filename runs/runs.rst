@@ -19,6 +19,9 @@ Run  RTL         Stage reached       SS WNS (ps)  SS TNS (ps)  FF hold     Overf
 9    7de6871     sign-off (3)        -39.8        -184.0       +2.5        0         0      16,746      r09_clean_signoff.rst
 10   7de6871     ECO (4)             0.0          0            0.0         -         0      -           r10_eco_full_reroute.rst
 11   7de6871     sign-off (5)        +6.1         0            +4.5        -         0      16,754      r10_eco_full_reroute.rst
+12   7de6871     finish, no ECO (6)  met          0            met         0         0      16,804      r12_outline.rst
+13   848fe42     detailed route (7)  met at GRT   0            met at GRT  0         0      17,682      r13_two_stream_drain.rst
+14   7de6871     ECO (8)             +7.4         0            +5.3        -         0      -           r14_incremental_eco.rst
 ===  ==========  ==================  ===========  ===========  ==========  ========  =====  ==========  ============================
 
 (1) The scan inputs of the two lane chains against the rising lane edge. The
@@ -39,3 +42,15 @@ Times are sign-off's own, FF hold included. Area is the flow's
 its own extraction. Fill and sign-off have not run on it.
 
 (5) Fill and sign-off of run 10's database, with sign-off's times.
+
+(6) The new outline (33,079 um2), flow of commit a71b9b3. Times are the
+finish stage's extracted timing, which found no failing endpoint at either
+corner. Global route read -0.8 ps at SS.
+
+(7) The two-stream drain RTL with the outline capped at the goal, flow of
+commit 9be2ce6. Routed with ``ROUTE_ANYWAY=1`` past six slew pins on one tie
+net. Times and area are those of global route. Its ECO and sign-off had not
+ended when the table was written.
+
+(8) The incremental ECO on run 9's routed database, from its own extraction.
+

@@ -1,0 +1,37 @@
+Two-stream drain on the layout
+==============================
+
+Run: the flow of commit 9be2ce6 on the RTL of commit 848fe42 (the two-stream
+drain), with 6 threads to global route and 8 for the detailed route, in a
+clone of its own. The RTL adds 820 um2 of cells to the scan netlist, almost
+all in the output stage's 16-beat FIFO and reorder buffers.
+
+At 52% the core would need 34,001 um2 and the die about 34,700 um2, over the
+outline goal of 34,000 um2. The floorplan therefore caps the die::
+
+   floorplan: cells 10966.1 um2, macros 5617.9 um2 (8)
+   floorplan: core of 34001 um2 at 52% capped to 32999 um2 by the outline goal
+   floorplan: die 161.460 x 209.250 um (33786 um2), core 159.300 x 207.090 um
+   floorplan: predicted utilization 51.3% at global placement, 51.5% placed, 53.6% routed
+
+=============================  ======================
+Figure                         Run 13
+=============================  ======================
+SS setup WNS at placement      +2.5 ps
+clock tree, SS and FF          setup and hold met
+global route, SS and FF        setup and hold met
+slew pins at global route      3 at SS, 6 at FF
+design area at global route    17,682 um2 (53.6%)
+router violations              0
+=============================  ======================
+
+Global route used the new repair margins (30% slew, 20% capacitance, 20 ps
+setup). The six pins over the slew limit all lie on one net: a single TIEHI
+cell drove the set and data pins of the twelve reset synchronizer flops
+across the die. The new gate stopped detailed routing on them, and this run
+was routed with ``ROUTE_ANYWAY=1``. The floorplan now gives each of those
+pins its own tie cell (``repair_tie_fanout``, commit after 9be2ce6), which
+this run does not have.
+
+The ECO, finish and sign-off of this database had not ended when this record
+was written, so no extracted figure of the new RTL is recorded.
