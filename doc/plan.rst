@@ -775,6 +775,15 @@ global placement and the placed layout to that prediction within 2 points
 (49.8% and 49.9% for this netlist) and the routed layout to 52% within 2
 points.
 
+The outline goal of the specification bounds the die to 32,000 to 34,000
+um2. The two-stream drain (commit 848fe42) adds 820 um2 of cells to the scan
+netlist (10,966 um2), almost all in the output stage's FIFO and reorder
+buffers, and at 52% the die would be about 34,700 um2. The floorplan
+therefore caps the die at 33,900 um2 less the grid rounding, which gives a
+core of 159.3 x 207.1 um and a die of 161.5 x 209.3 um (33,786 um2), and
+packs the routed design to about 53.6% (run 13). The routed layout is then
+held to that prediction within 2 points, which stays inside 52 +/- 2.
+
 Floorplan
 =========
 

@@ -9,70 +9,71 @@ drained onto a 64-bit AXI4-Stream master and cleared behind the drain. A
 528-bit downlink bus passes through on its own clock. The block is flat in
 ASAP7 with `core_clk` at 1105.92 MHz.
 
-![Routed design, flops coloured by unit](runs/images/r09_final.png)
+![Routed design, cells coloured by unit](runs/images/r13_route.png)
 
-The picture is the routed design of run 9 (`runs/r09_clean_signoff.rst`),
-drawn by `scripts/layout_picture.py`: SRAMs in dark grey, bank units in red in
-the channels between the facing macro pairs, pass-through stages in the west
-and east strips, the output stage in the north band, the two rotate pipes in
-blue and the lane logic at the south edge. Flops are coloured by unit and
-other cells are grey.
+The picture is the detailed route of run 13 (`runs/r13_two_stream_drain.rst`),
+before its ECO, drawn by `scripts/layout_picture.py` with a legend of the
+unit colours: SRAMs in dark grey, bank units in the channels between the
+facing macro pairs, pass-through stages in the west and east strips, the
+output stage in the north band, the two rotate pipes in blue and the lane
+logic at the south edge. Cells whose names do not show their unit are grey.
 
 ## Status
 
-The design is not signed off. The RTL has been frozen since commit 7de6871:
-from there on, an RTL change needs a reason from a report, a review or a
-failing test. No run since asked for one. The clock gates are swapped to an
-SLVT cell in the clock tree stage, not in the RTL.
+The design is not signed off. No `make signoff` has run on the current RTL.
 
-One whole `make signoff` has run from a clean checkout (run 9). Its clone
-was pulled from commit 2c33277 up to 60d6aaa while it ran, and every stage
-whose script changed was run again, so its databases are those that 60d6aaa
-builds with `ECO=0`. Its ECO stopped on DRT-1231, and `signoff` gave SIGNOFF
-OPEN with slack (-39.8 ps setup at SS), slew (167 pins) and the one-section
-rate goal open. The ECO now reroutes the whole block after its repairs. Run
-on run 9's routed database with 4 threads (run 10), then filled and signed
-off in the same clone at commit 23933f3 (run 11), it passed slack and
-electrical in every item: 25 checks passed and the one-section rate goal is
-the only open item. That verdict read SIGNOFF FAIL, because signoff/pending
-still listed slack and electrical; both rows have since been removed. make
-runs the ECO with 8 threads, and that run has not been made yet. Figures
-below are from run 11 where it measured them, and from run 9 otherwise.
+The RTL changed after the freeze at 7de6871, for a written reason: the
+one-section goal failed at 847.8 cycles a repetition (run 11), because an
+ungrouped occasion drained on one stream, one subcarrier a cycle. Ungrouped
+occasions now drain on both streams, two subcarriers a cycle, with the fixes
+of a second design review (D1 to D6 in `doc/design_review.rst`). The new RTL
+freeze is declared at commit 848fe42. The bench passes all 12 runs on it,
+with 477.2 cycles a repetition for one-section occasions in the steady state.
+
+The die is now sized for the routed design, inside the outline goal of
+32,000 to 34,000 um2. On the RTL of 7de6871 that gives 33,079 um2, which
+routed at 52.0% and met setup and hold at SS and FF after extraction without
+an ECO (run 12). The new RTL adds 820 um2 of cells, so the die is capped at
+the goal (33,786 um2) and the design fills 53.6% of the core at global
+route, inside 52 +/- 2 (run 13). Run 13 reached a clean detailed route. Its
+ECO, fill and sign-off had not ended when these figures were written, so the
+new RTL has no extracted timing, sign-off verdict or result of the project's
+scripts on its layout yet.
+
+Figures below name their run. Runs 9 and 11 are on the RTL of 7de6871 and
+the outline before it was resized. The README's figures come from commit
+8b4560c and earlier.
 
 | Target (specification) | Measured | Source | State |
 | --- | --- | --- | --- |
-| Sustained rate, 480 cycles per repetition | 477.3 | bench `+test=workload`, run 11 | met |
-| One-section occasions, 480 cycles per repetition | 847.8 | same run | open: one 839-cycle drain at a time |
-| Bench, 12 runs, bit-exact packets | all pass on the RTL (18 of 18 items) and on both netlists (24 of 24) | sign-off, run 11 | met |
-| Coverage, 90% of lines and branches | 100% and 100% | sign-off, run 9 | met |
-| Mutants, 85% of 30 and 70% of 20 | 86.7% and 90% | sign-off, run 9 | met |
-| Cells, planned 48,000 (limit 96,000) | 77,254 synthesized | run 9 | size corrected in the specification |
-| Setup at SS, routed and extracted | +6.1 ps (-39.8 ps in run 9 without the ECO) | sign-off, run 11 | met |
-| Setup at TT and FF | +108.5 ps, +113.5 ps | sign-off, run 11 | met |
-| Hold at SS, TT and FF | +20.2 ps, +11.2 ps, +4.5 ps | sign-off, run 11 | met |
-| Shift mode setup and hold | +566.0 ps setup at SS, +4.5 ps hold at FF | sign-off, run 11 | met |
-| Slew within Liberty's limits | no pin over (167 in run 9 without the ECO) | sign-off, run 11 | met |
-| Utilization 52% | 53% placed, 55.3% routed | `make check-final`, run 9 | open on the routed layout |
-| Aspect 1.3 tall to 1 wide | 1.30 | `make check-final`, run 9 | met |
-| `core_clk` skew 80 ps | 83.5 ps at SS, 53.9 ps at FF | `make clock-report-final`, run 9 | open at SS |
+| Sustained rate, 480 cycles per repetition | 475.3 | bench `+test=workload` on 848fe42 | met |
+| One-section occasions, 480 cycles per repetition | 477.2 (847.8 on 7de6871) | same run, steady state over 20 occasions a lane | met on the RTL, not yet by a sign-off run |
+| Grouped, one section a lane / ungrouped on one lane | 479.9 / 475.9 | same run | met |
+| Bench, 12 runs, bit-exact packets | all pass | `signoff --only lock,design,bench` on 848fe42 | met; netlists not yet simulated |
+| Coverage, 90% of lines and branches | 100% and 100% | same bench, coverage item | met |
+| Mutants, 85% of 30 and 70% of 20 | 90% and 85% | same bench, mutants item | met; six survivors change no port (`tb/README.rst`) |
+| Outline, 32,000 to 34,000 um2 | 33,786 um2 (run 13), 33,079 um2 (run 12) | floorplan | met by the floorplan, not yet by a sign-off run |
+| Utilization 52% | 52.0% routed (run 12), 53.6% at global route (run 13) | `report_design_area` | run 13 capped by the outline goal |
+| Aspect 1.3 tall to 1 wide | 1.30 | floorplan check, runs 12 and 13 | met |
+| Setup at SS, routed and extracted | met without ECO (run 12); +6.1 ps (run 11) | finish stage, sign-off | not yet measured on the new RTL |
+| Hold at FF | met (run 12); +4.5 ps (run 11) | finish stage, sign-off | not yet measured on the new RTL |
+| Slew within Liberty's limits | 0 pins (run 11); 6 pins on one tie net at global route (run 13) | sign-off, global route | tie net fixed in the floorplan after run 13 |
+| `core_clk` skew 80 ps, pairs with CPPR | 70.1 ps at SS, 45.1 ps at FF | `scripts/clock_report.tcl` on run 11's database | met; 84.1 ps by the old whole-path derate |
+| `core_clk` global spread, no derate | 47.7 ps at SS, 30.8 ps at FF | same | met |
 | `core_clk` insertion 350 ps | 313.1 ps at SS | same | met |
-| Lane insertion 120 ps | 63.6 ps (A), 64.8 ps (B) at SS | same | met |
-| Lane clock arrival spread 20 ps | 5.5 ps (A), 4.1 ps (B) at SS | same | met |
-| Lane data delay spread 30 ps | 4.9 ps (A), 6.0 ps (B) at SS | same | met |
-| Lane window, every bit at SS and FF | worst setup 107.5 ps, hold 88.7 ps | `make lane-report`, run 9 | met |
-| Clock slew at registers, 60 ps at TT | 32.6 ps | sign-off, run 11 | met |
-| SLVT at most 35% of cells | 2.5% | `make check-final`, run 9 | met |
-| Routing on M1 to M7 | signals on M2 to M7 | sign-off and `make check-final`, run 9 | met |
-| Static IR drop 3% per rail | 1.22% | sign-off, run 11 | met |
-| Power | 96.4 mW (SRAMs 49.0 mW in run 9, an estimate) | sign-off, run 11 | recorded |
-| DRC and LVS | pass (DRC on 68 of 336 windows) | sign-off, run 11 | met |
-| Scan shift through eight chains | pass on the routed netlist | `make scan-sim`, run 9 at commit 1323ef2 | met |
-| Four-state reset simulation | pass on the RTL and the routed netlist | `make reset-sim reset-sim-netlist`, run 9 at 1323ef2 | met |
+| Lane insertion 120 ps, arrival spread 20 ps, data spread 30 ps | 62.3 / 65.2, 4.1 / 4.5, 5.2 / 7.0 ps at SS (A / B) | `make views` lane report on run 11's extracted layout | met |
+| Lane window, every bit at SS and FF | worst setup 104.2 ps, hold 91.3 ps | same | met |
+| SLVT at most 35% of cells | 2.7% | global route, run 13 | met |
+| Routing on M1 to M7 | signals on M2 to M7 | flow settings and floorplan check | met |
+| Static IR drop 3% per rail | 1.22% | sign-off, run 11 | met on the old RTL |
+| DRC and LVS | pass (DRC on 68 of 336 windows) | sign-off, run 11 | met on the old RTL |
+| Scan shift through eight chains | pass on the routed netlist | `make scan-sim`, run 9 | old RTL |
+| Four-state reset simulation | pass on the RTL and the routed netlist | `make reset-sim reset-sim-netlist`, run 9 | old RTL |
 
 Figures that rest on the SRAM's typical-only timing view or its power
-estimate are estimates. The scan and reset simulations of the netlist first
-stopped at compile in run 9, because the swapped clock gate had no model.
-They passed on the same netlist once commit 1323ef2 added it.
+estimate are estimates. Open work, in order: the ECO, fill and sign-off of
+the new RTL's layout from a clean checkout, with the tie-cell fix; the
+project's scripts on that database; `make views` on it; and the release.
 
 ## Using the repository
 
@@ -83,13 +84,13 @@ The test command, which CI runs from a clean checkout:
 It regenerates the sine table and the bench vectors and checks that they are
 unchanged, runs the reference model's tests, runs the four-state reset
 simulation on the RTL and on a copy with one reset removed (which must fail),
-runs `signoff run signoff/prach_combiner.toml --only
-lock,design,bench,coverage,mutants`, runs the flow through placement, runs
-`signoff run --early` on the placed database, and holds the placed design to
-the floorplan and scan targets with `scripts/check_floorplan.tcl` and
-`scripts/check_scan.tcl`. It takes about 40 minutes on 8 threads.
+and runs `signoff run signoff/prach_combiner.toml --only
+lock,design,bench,coverage,mutants`. Beside these checks it runs the flow
+through global placement, then `signoff run --early`, the floorplan check
+(`scripts/check_floorplan.tcl`) and the scan check (`scripts/check_scan.tcl`)
+on the global placement.
 
-The whole sign-off, which takes about three hours on 8 threads:
+The whole sign-off, which takes about four hours on 8 threads:
 
     make signoff NUM_CORES=8
 
@@ -100,11 +101,14 @@ routed netlist, the clock report on the extracted layout and
 `scripts/check_floorplan.tcl` on the routed layout. It fails if any of them
 fails. Add `SIGNOFF_FLAGS=--record` to write `runs/signoff.csv`.
 
-Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`,
+Other targets: `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`,
 `route`, `eco`, `finish`, `gds` (one checkpoint each under
 `build/prach_combiner/`), `make picture`, `make clock-report` (on the tree,
 from placement parasitics), `make lane-report` (setup and hold of every lane
-bit at SS and FF, one corner a session).
+bit at SS and FF, one corner a session, on the extracted parasitics),
+`make views` (the hand-off views, each read back into its tool) with
+`make views-bad`, `make clock-report-bad`, and `make pin-table` for the
+tables of the integration notes.
 
 Required tools, as installed on the machine: Yosys with `read_slang`,
 OpenROAD and OpenSTA, Verilator, Icarus Verilog 13, KLayout, Python 3 with pytest, the ASAP7
@@ -116,13 +120,14 @@ off.
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the review table (`design_review.rst`) |
+| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the review table (`design_review.rst`), the integration notes (`integration.rst`) |
 | `rtl/` | SystemVerilog, one module per file; `sine_table.sv` is generated by `scripts/gen_sine_table.py` |
 | `sim/` | behavioural model of the `fakeram_256x64` SRAM |
 | `tb/` | the self-checking top-level testbench (twelve runs) |
 | `model/`, `tests/model/` | the Python reference model and its tests |
 | `tests/cases/` | bench vectors, generated by `scripts/gen_cases.py` from the model |
 | `tests/scan/` | the scan shift bench |
+| `tests/views/`, `tests/clock/` | bad inputs for the view readbacks and the clock report |
 | `tests/reset/` | the four-state reset bench, its Icarus syntax patch and the bad input |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
