@@ -26,12 +26,6 @@ proc snap {value offset pitch} {
   return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
 }
 
-# Give each constant-one pin a tie cell of its own
-# One tie cell drove the set and data pins of the twelve reset synchronizer
-# flops across the die, and its net was over the slew limit at global route.
-# Placement puts each new tie cell beside its load.
-repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
-
 # Sum the synthesized cell and macro areas
 set cell_area 0.0
 set macro_area 0.0
