@@ -29,9 +29,11 @@ Global route used the new repair margins (30% slew, 20% capacitance, 20 ps
 setup). The six pins over the slew limit all lie on one net: a single TIEHI
 cell drove the set and data pins of the twelve reset synchronizer flops
 across the die. The new gate stopped detailed routing on them, and this run
-was routed with ``ROUTE_ANYWAY=1``. The floorplan now gives each of those
-pins its own tie cell (``repair_tie_fanout``, commit after 9be2ce6), which
-this run does not have.
+was routed with ``ROUTE_ANYWAY=1``. Giving each of those pins its own tie
+cell in the floorplan (``repair_tie_fanout``) stopped the power grid stage on
+PSM-0069, because the new tie cells are not yet placed when the grid checks
+its connectivity. The split was taken out again, and it has to run after
+global placement, which has not been tried.
 
 The ECO, finish and sign-off of this database had not ended when this record
 was written, so no extracted figure of the new RTL is recorded.

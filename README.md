@@ -57,7 +57,7 @@ the outline before it was resized. The README's figures come from commit
 | Aspect 1.3 tall to 1 wide | 1.30 | floorplan check, runs 12 and 13 | met |
 | Setup at SS, routed and extracted | met without ECO (run 12); +6.1 ps (run 11) | finish stage, sign-off | not yet measured on the new RTL |
 | Hold at FF | met (run 12); +4.5 ps (run 11) | finish stage, sign-off | not yet measured on the new RTL |
-| Slew within Liberty's limits | 0 pins (run 11); 6 pins on one tie net at global route (run 13) | sign-off, global route | tie net fixed in the floorplan after run 13 |
+| Slew within Liberty's limits | 0 pins (run 11); 6 pins on one tie net at global route (run 13) | sign-off, global route | open on the new RTL: the tie net must be split after global placement |
 | `core_clk` skew 80 ps, pairs with CPPR | 70.1 ps at SS, 45.1 ps at FF | `scripts/clock_report.tcl` on run 11's database | met; 84.1 ps by the old whole-path derate |
 | `core_clk` global spread, no derate | 47.7 ps at SS, 30.8 ps at FF | same | met |
 | `core_clk` insertion 350 ps | 313.1 ps at SS | same | met |
@@ -68,11 +68,12 @@ the outline before it was resized. The README's figures come from commit
 | Static IR drop 3% per rail | 1.22% | sign-off, run 11 | met on the old RTL |
 | DRC and LVS | pass (DRC on 68 of 336 windows) | sign-off, run 11 | met on the old RTL |
 | Scan shift through eight chains | pass on the routed netlist | `make scan-sim`, run 9 | old RTL |
-| Four-state reset simulation | pass on the RTL and the routed netlist | `make reset-sim reset-sim-netlist`, run 9 | old RTL |
+| Four-state reset simulation | pass on the RTL of 848fe42; pass on run 9's routed netlist | `make reset-sim`, `make reset-sim-netlist` (run 9) | met on the RTL; netlist of the new RTL not yet simulated |
 
 Figures that rest on the SRAM's typical-only timing view or its power
 estimate are estimates. Open work, in order: the ECO, fill and sign-off of
-the new RTL's layout from a clean checkout, with the tie-cell fix; the
+the new RTL's layout from a clean checkout, with the reset synchronizers'
+tie net split after global placement; the
 project's scripts on that database; `make views` on it; and the release.
 
 ## Using the repository
