@@ -35,5 +35,20 @@ PSM-0069, because the new tie cells are not yet placed when the grid checks
 its connectivity. The split was taken out again, and it has to run after
 global placement, which has not been tried.
 
-The ECO, finish and sign-off of this database had not ended when this record
-was written, so no extracted figure of the new RTL is recorded.
+The ECO stage (commit 76636d6, 8 threads) extracted the routed database
+before its repairs. With the new global-route margins the detailed route
+kept setup at both corners::
+
+   eco_before: ss setup WNS 0.0 ps, TNS 0.0 ps, 0 failing endpoints
+   eco_before: ss hold WNS 0.0 ps, TNS 0.0 ps, 0 failing endpoints
+   eco_before: ff setup WNS 0.0 ps, TNS 0.0 ps, 0 failing endpoints
+   eco_before: ff hold WNS -0.9 ps, TNS -2.2 ps, 3 failing endpoints
+   eco_before: ss slew 2 pins over the limit on 1 nets
+   eco: 37 new or resized cells, 37 placed anew, 134 beside them
+   eco: 18 kept nets reach a pin on a router window edge
+   eco: 489 nets to reroute
+
+So the ECO had only the last picoseconds of FF hold and the tie net's slew
+left to repair (4 buffers, 1 resize, 20 hold buffers). Its detailed route,
+fill and sign-off had not ended when this record was written, so no
+sign-off figure of the new RTL is recorded.
