@@ -3,6 +3,28 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage $build/4_1_gpl.odb
 
+# Split the tie nets
+# Synthesis maps each constant to one tie cell for the whole block. Run 13's
+# TIEHI net reached the twelve reset synchronizers across the die and broke
+# the slew limit at SS and FF. Each load gets a tie cell of its own beside it,
+# which the detailed placement below legalizes. This runs after global
+# placement, since the loads must have places first.
+foreach tie_port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  repair_tie_fanout -separation 0.5 $tie_port
+}
+foreach master {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L} {
+  set fanouts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend fanouts [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+      }
+    }
+  }
+  puts "place: $master [llength $fanouts] cells, largest fanout [tcl::mathfunc::max 0 {*}$fanouts]"
+}
+
 # Buffer the ports
 buffer_ports -inputs -outputs
 
