@@ -49,6 +49,23 @@ kept setup at both corners::
    eco: 489 nets to reroute
 
 So the ECO had only the last picoseconds of FF hold and the tie net's slew
-left to repair (4 buffers, 1 resize, 20 hold buffers). Its detailed route,
-fill and sign-off had not ended when this record was written, so no
-sign-off figure of the new RTL is recorded.
+left to repair. It resized 1 cell and added 4 buffers and 20 hold buffers.
+Its detailed route of the 489 nets took 17 minutes at 8 threads and left 0
+violations. Its own extraction after the repairs, from the ECO log of this
+run::
+
+   eco_after: ss setup WNS 0.0 ps, TNS 0.0 ps, 0 failing endpoints
+   eco_after: ss hold WNS 0.0 ps, TNS 0.0 ps, 0 failing endpoints
+   eco_after: ff setup WNS 0.0 ps, TNS 0.0 ps, 0 failing endpoints
+   eco_after: ff hold WNS 0.0 ps, TNS 0.0 ps, 0 failing endpoints
+   eco_after: ss slew 0 pins over the limit on 0 nets
+   eco_after: ff slew 3 pins over the limit on 1 nets
+   eco: LVT 29729, RVT 57359, SLVT 2397 (2.7% of 89485 cells)
+
+The finish stage repeated those four timing lines from its own extraction
+and gave a design area of 17,685 um2 (54%). The three FF slew pins are still
+on the TIEHI net (``rxb_reset_n`` and ``u_rxb_reset.first_stage``, 323.1 to
+323.8 ps against 320 ps): buffering at the ECO cannot split a tie net. This
+run was therefore not taken to a signed-off run; the split moved to the start
+of the placement stage (commit 1ba8234), where it gave 12 TIEHI cells, one a
+load, on this run's global placement, with placed WNS unchanged at +2.46 ps.

@@ -20,7 +20,7 @@ Run  RTL         Stage reached       SS WNS (ps)  SS TNS (ps)  FF hold     Overf
 10   7de6871     ECO (4)             0.0          0            0.0         -         0      -           r10_eco_full_reroute.rst
 11   7de6871     sign-off (5)        +6.1         0            +4.5        -         0      16,754      r10_eco_full_reroute.rst
 12   7de6871     finish, no ECO (6)  met          0            met         0         0      16,804      r12_outline.rst
-13   848fe42     detailed route (7)  met at GRT   0            met at GRT  0         0      17,682      r13_two_stream_drain.rst
+13   848fe42     finish (7)          met          0            met         0         0      17,685      r13_two_stream_drain.rst
 14   7de6871     ECO (8)             +7.4         0            +5.3        -         0      -           r14_incremental_eco.rst
 ===  ==========  ==================  ===========  ===========  ==========  ========  =====  ==========  ============================
 
@@ -49,8 +49,10 @@ corner. Global route read -0.8 ps at SS.
 
 (7) The two-stream drain RTL with the outline capped at the goal, flow of
 commit 9be2ce6. Routed with ``ROUTE_ANYWAY=1`` past six slew pins on one tie
-net. Times and area are those of global route. Its ECO and sign-off had not
-ended when the table was written.
+net. Its ECO (flow of commit 76636d6, 8 threads) rerouted 489 nets with 0
+violations; times and area are the finish stage's extraction, which found no
+failing endpoint at either corner. Three FF slew pins stayed on the tie net,
+so signoff was not run as a sign-off of record on this database.
 
 (8) The incremental ECO on run 9's routed database, from its own extraction.
 
