@@ -65,7 +65,22 @@ run::
 The finish stage repeated those four timing lines from its own extraction
 and gave a design area of 17,685 um2 (54%). The three FF slew pins are still
 on the TIEHI net (``rxb_reset_n`` and ``u_rxb_reset.first_stage``, 323.1 to
-323.8 ps against 320 ps): buffering at the ECO cannot split a tie net. This
-run was therefore not taken to a signed-off run; the split moved to the start
-of the placement stage (commit 1ba8234), where it gave 12 TIEHI cells, one a
-load, on this run's global placement, with placed WNS unchanged at +2.46 ps.
+323.8 ps against 320 ps): buffering at the ECO cannot split a tie net. The split
+moved to the start of the placement stage (commit 1ba8234), where it gave 12
+TIEHI cells, one a load, on this run's global placement, with placed WNS
+unchanged at +2.46 ps.
+
+``signoff run`` (4 threads, commit 76636d6, 59 minutes) on this database
+gave SIGNOFF FAIL with 26 checks passed and three failed::
+
+   fail slew/func/FF: 3 pins over; worst rxb_reset_n$_DFF_PN0_/SETN 0.3238 ns (at most 0.32)
+   fail slew/shift/FF: 3 pins over; worst rxb_reset_n$_DFF_PN0_/SETN 0.3238 ns (at most 0.32)
+   fail pending/bench_cycles_per_repetition_single: nothing fails under the pending row
+   figures: ... die_area_um2=33786 ... power_mw=100.2 ... setup_slack_ns=0.025603 hold_slack_ns=0.001448
+
+The goals row had already been removed after that commit. The record check
+also failed, because the figures of the new RTL and outline moved from run
+11's recorded ones (die 33,786 against 31,069 um2, for example); this run
+was not recorded. Slack, DRC (72 of 357 windows), LVS, IR drop, gate-level
+simulation, equivalence and mutants passed. This run was used as a trial
+only; run 15 is the clean run of record.

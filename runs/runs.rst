@@ -52,7 +52,7 @@ commit 9be2ce6. Routed with ``ROUTE_ANYWAY=1`` past six slew pins on one tie
 net. Its ECO (flow of commit 76636d6, 8 threads) rerouted 489 nets with 0
 violations; times and area are the finish stage's extraction, which found no
 failing endpoint at either corner. Three FF slew pins stayed on the tie net,
-so signoff was not run as a sign-off of record on this database.
+and signoff failed on them (electrical), with 26 checks passed.
 
 (8) The incremental ECO on run 9's routed database, from its own extraction.
 
