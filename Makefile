@@ -9,7 +9,7 @@ PYTHON ?= python3
 
 export NUM_CORES
 
-.PHONY: all ci ci-checks ci-flow model bench check-generated early check-floorplan picture lane-report reset-sim reset-sim-netlist reset-sim-bad clock-report-final clock-report-bad check-final signoff clean
+.PHONY: all ci ci-checks ci-flow model bench check-generated early check-floorplan picture lane-report reset-sim reset-sim-netlist reset-sim-bad clock-report-final clock-report-bad check-final signoff worst-paths worst-paths-bad clean
 
 all: place
 
@@ -106,6 +106,20 @@ check-final: $(BUILD)/6_final.odb
 	FLOORPLAN_ODB=$(BUILD)/6_final.odb FLOORPLAN_STAGE=routed openroad -no_init -exit scripts/check_floorplan.tcl \
 	  2>&1 | tee $(BUILD)/logs/check_final.log
 	grep -q '^check_floorplan: PASS' $(BUILD)/logs/check_final.log
+
+# worst three paths of each mode, corner and check, from signoff's timing reports
+SIGNOFF_OUT ?= build/signoff/prach_combiner
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py $(SIGNOFF_OUT) 3 | tee $(BUILD)/worst_paths.txt
+
+# the same with one report emptied, which must fail
+worst-paths-bad:
+	rm -rf build/worst_paths_bad
+	mkdir -p build/worst_paths_bad
+	cp -r $(SIGNOFF_OUT)/timing build/worst_paths_bad/
+	: > build/worst_paths_bad/timing/shift/FF/hold.rpt
+	! $(PYTHON) scripts/worst_paths.py build/worst_paths_bad 3 > build/worst_paths_bad/bad.log 2>&1
+	grep -q '^worst_paths: FAIL, .*shift/FF/hold.rpt is missing or empty' build/worst_paths_bad/bad.log
 
 # whole sign-off from a clean checkout: the flow to GDS, signoff and the project's own scripts
 # A failing signoff verdict still lets the scripts run, and fails the target at the end.
