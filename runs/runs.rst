@@ -22,6 +22,8 @@ Run  RTL         Stage reached       SS WNS (ps)  SS TNS (ps)  FF hold     Overf
 12   7de6871     finish, no ECO (6)  met          0            met         0         0      16,804      r12_outline.rst
 13   848fe42     finish (7)          met          0            met         0         0      17,685      r13_two_stream_drain.rst
 14   7de6871     ECO (8)             +7.4         0            +5.3        -         0      -           r14_incremental_eco.rst
+15   848fe42     sign-off (9)        +12.7        0            -2.0        0         0      17,685      r15_clean_run.rst
+16   848fe42     sign-off (10)       +12.7        0            +4.5        0         0      17,685      r16_eco_rounds.rst
 ===  ==========  ==================  ===========  ===========  ==========  ========  =====  ==========  ============================
 
 (1) The scan inputs of the two lane chains against the rising lane edge. The
@@ -56,3 +58,13 @@ and signoff failed on them (electrical), with 26 checks passed.
 
 (8) The incremental ECO on run 9's routed database, from its own extraction.
 
+(9) A clean ``make signoff`` at commit 1ba8234 from an empty build folder.
+Times are signoff's. One FF hold endpoint missed by 2.0 ps after the ECO's
+single round, and the project's clock report measured 87.3 ps of pairwise
+``core_clk`` skew at SS against 80.
+
+(10) ``make signoff`` at commit d11e16c, whose ECO runs in rounds. The
+stages up to detailed route were taken from run 15, since their inputs are
+equal in content at both commits; the ECO, finish, GDS, signoff and the
+scripts ran anew. Times are signoff's, whose verdict was SIGNOFF PASS. The
+project's clock report measured 88.0 ps of pairwise ``core_clk`` skew at SS.
