@@ -12,50 +12,50 @@ west edge to the east edge at the height of the macro field. What the ports
 carry is given in *prach_combiner interface*, and the design in
 *prach_combiner specification*.
 
-The block is not signed off yet (see `Open items`_). Figures in this guide
-come from two runs of the flow, and each names its run. Run 11 is the sign-off
-of the ECO database, and its routed database is the one that the pin tables
-describe. Run 9 is the last run in which the project's own scripts (lane
-report, clock report, scan and reset simulations) ran on a routed layout. The
-two layouts differ only by the ECO, which added or resized 50 cells and
-rerouted the signal nets (*ECO with a whole-block reroute*).
+The block is signed off by run 16, a ``make signoff`` of commit d11e16c
+(release 1.0): sign-off read SIGNOFF PASS in both modes. One target of the
+specification that sign-off does not judge is still missed, the pairwise
+``core_clk`` skew at SS (see `Open items`_). Every other script of ``make
+signoff`` passed on the same database. Every measured figure in this guide
+comes from run 16 and names it, and the pin tables and the views describe its
+routed database.
 
 Outline and pins
 ================
 
-The die size follows from the synthesized cell area at 52% utilization and
-1.3 tall to 1 wide (*prach_combiner specification*, Die size). The outline
-therefore changes with the cell area. The specification's outline goal is now a die of
-32,000 to 34,000 um2, which run 11's outline misses. The next run will
-therefore have a larger die, and the pins will move with it, because the
-floorplan places the pins relative to the core and the macro field. When that
-run's routed database exists, regenerate the tables of this guide from it and
-commit them:
+The die is sized for the routed design at 52% utilization and 1.3 tall to
+1 wide, and it is capped at the specification's outline goal of 32,000 to
+34,000 um2 (*prach_combiner specification*, Die size). The cells of the
+current RTL need slightly more than the goal allows at 52%, so the die sits at
+the cap and the routed design fills 53.6% of the core (run 16). The
+floorplan places the pins relative to the core and the macro field, so the
+pins move whenever the outline changes. The tables below are generated from
+run 16's routed database. After a change of the outline, regenerate them from
+the new routed database and commit them:
 
 .. code-block:: text
 
-   make pin-table PIN_RUN="run 12"
+   make pin-table PIN_RUN="run N" PIN_ODB=path/to/6_final.odb
 
-``PIN_ODB`` selects another database (the default is
-``build/prach_combiner/6_final.odb``). ``make pin-table-bad`` raises one east
-pass-through pin by one track in a copy of the database, and passes only if
-the generator refuses that copy.
+``PIN_ODB`` defaults to ``build/prach_combiner/6_final.odb``. ``make
+pin-table-bad`` raises one east pass-through pin by one track in a copy of the
+database, and passes only if the generator refuses that copy.
 
 .. begin generated outline
 
 The tables marked as generated are written by ``scripts/pin_table.tcl``
-(``make pin-table``) from ``6_final.odb`` of run 11 (SHA-256
-17c4ef60310afbc6). Regenerate them with the script rather than edit them.
+(``make pin-table``) from ``6_final.odb`` of run 16 (SHA-256
+724219b32dc9afd8). Regenerate them with the script rather than edit them.
 
-.. table:: Outline, run 11 (generated)
+.. table:: Outline, run 16 (generated)
 
    ===================  =======================================
    Figure               Value
    ===================  =======================================
-   die, width x height  154.872 x 200.610 um
-   die area             31,068.9 um2
-   aspect               1.295 tall to 1 wide
-   core box             (1.080, 1.080) to (153.792, 199.530) um
+   die, width x height  161.460 x 209.250 um
+   die area             33,785.5 um2
+   aspect               1.296 tall to 1 wide
+   core box             (1.080, 1.080) to (160.380, 208.170) um
    signal pins          63 south, 85 north, 530 west, 528 east
    ===================  =======================================
 
@@ -67,49 +67,49 @@ follow each edge from west to east or from south to north.
 
 .. begin generated pins
 
-.. table:: Signal pins, run 11 (generated)
+.. table:: Signal pins, run 16 (generated)
 
    =====  ====  =======================  ===  ======  =========  =======  ===============
    Edge   Pins  Ports                    Dir  Layer   From (um)  To (um)  Mean pitch (um)
    =====  ====  =======================  ===  ======  =========  =======  ===============
-   South  9     ``rxa_data[0:8]``        in   M5      35.820     38.892   0.384
-   South  1     ``rxa_clk``              in   M5      39.276     39.276
-   South  1     ``rxa_frame``            in   M5      39.660     39.660
-   South  9     ``rxa_data[9:17]``       in   M5      40.044     43.116   0.384
-   South  1     ``rxa_rst_n``            in   M5      43.500     43.500
-   South  1     ``rxa_credit``           out  M5      43.884     43.884
-   South  1     ``rxa_ready``            out  M5      44.268     44.268
-   South  8     ``scan_in[0:7]``         in   M5      74.364     77.052   0.384
-   South  1     ``scan_en``              in   M5      77.436     77.436
-   South  8     ``scan_out[0:7]``        out  M5      77.820     80.508   0.384
-   South  9     ``rxb_data[0:8]``        in   M5      112.140    115.212  0.384
-   South  1     ``rxb_clk``              in   M5      115.596    115.596
-   South  1     ``rxb_frame``            in   M5      115.980    115.980
-   South  9     ``rxb_data[9:17]``       in   M5      116.364    119.436  0.384
-   South  1     ``rxb_rst_n``            in   M5      119.820    119.820
-   South  1     ``rxb_credit``           out  M5      120.204    120.204
-   South  1     ``rxb_ready``            out  M5      120.588    120.588
-   North  8     ``m_axis_tuser[0:7]``    out  M5      52.956     56.316   0.480
-   North  8     ``m_axis_tkeep[0:7]``    out  M5      56.796     60.156   0.480
-   North  1     ``m_axis_tlast``         out  M5      60.636     60.636
-   North  1     ``m_axis_tvalid``        out  M5      61.116     61.116
-   North  1     ``m_axis_tready``        in   M5      61.596     61.596
-   North  32    ``m_axis_tdata[0:31]``   out  M5      62.076     76.956   0.480
-   North  1     ``core_clk``             in   M5      77.436     77.436
-   North  1     ``core_rst_n``           in   M5      77.916     77.916
-   North  32    ``m_axis_tdata[32:63]``  out  M5      78.396     93.276   0.480
-   West   1     ``fab_rst_n``            in   M4      83.340     83.340
-   West   1     ``fab_clk``              in   M4      84.300     84.300
-   West   512   ``pt_in_data[0:511]``    in   M4, M6  85.404     176.400  0.178
-   West   16    ``pt_in_ctrl[0:15]``     in   M4, M6  176.556    179.216  0.177
-   East   512   ``pt_out_data[0:511]``   out  M4, M6  85.404     176.400  0.178
-   East   16    ``pt_out_ctrl[0:15]``    out  M4, M6  176.556    179.216  0.177
+   South  9     ``rxa_data[0:8]``        in   M5      37.452     40.524   0.384
+   South  1     ``rxa_clk``              in   M5      40.908     40.908
+   South  1     ``rxa_frame``            in   M5      41.292     41.292
+   South  9     ``rxa_data[9:17]``       in   M5      41.676     44.748   0.384
+   South  1     ``rxa_rst_n``            in   M5      45.132     45.132
+   South  1     ``rxa_credit``           out  M5      45.516     45.516
+   South  1     ``rxa_ready``            out  M5      45.900     45.900
+   South  8     ``scan_in[0:7]``         in   M5      77.676     80.364   0.384
+   South  1     ``scan_en``              in   M5      80.748     80.748
+   South  8     ``scan_out[0:7]``        out  M5      81.132     83.820   0.384
+   South  9     ``rxb_data[0:8]``        in   M5      117.084    120.156  0.384
+   South  1     ``rxb_clk``              in   M5      120.540    120.540
+   South  1     ``rxb_frame``            in   M5      120.924    120.924
+   South  9     ``rxb_data[9:17]``       in   M5      121.308    124.380  0.384
+   South  1     ``rxb_rst_n``            in   M5      124.764    124.764
+   South  1     ``rxb_credit``           out  M5      125.148    125.148
+   South  1     ``rxb_ready``            out  M5      125.532    125.532
+   North  8     ``m_axis_tuser[0:7]``    out  M5      56.268     59.628   0.480
+   North  8     ``m_axis_tkeep[0:7]``    out  M5      60.108     63.468   0.480
+   North  1     ``m_axis_tlast``         out  M5      63.948     63.948
+   North  1     ``m_axis_tvalid``        out  M5      64.428     64.428
+   North  1     ``m_axis_tready``        in   M5      64.908     64.908
+   North  32    ``m_axis_tdata[0:31]``   out  M5      65.388     80.268   0.480
+   North  1     ``core_clk``             in   M5      80.748     80.748
+   North  1     ``core_rst_n``           in   M5      81.228     81.228
+   North  32    ``m_axis_tdata[32:63]``  out  M5      81.708     96.588   0.480
+   West   1     ``fab_rst_n``            in   M4      90.348     90.348
+   West   1     ``fab_clk``              in   M4      91.356     91.356
+   West   512   ``pt_in_data[0:511]``    in   M4, M6  92.412     183.376  0.178
+   West   16    ``pt_in_ctrl[0:15]``     in   M4, M6  183.564    186.256  0.179
+   East   512   ``pt_out_data[0:511]``   out  M4, M6  92.412     183.376  0.178
+   East   16    ``pt_out_ctrl[0:15]``    out  M4, M6  183.564    186.256  0.179
    =====  ====  =======================  ===  ======  =========  =======  ===============
 
 Each signal pin is a rectangle 0.400 um deep from the die edge and 0.024 um
 (M4), 0.024 um (M5) or 0.032 um (M6) wide. ``rxa_clk``, ``rxa_frame`` and
-``rxa_data`` span 7.296 um (x = 35.820 to 43.116 um), and ``rxb_clk``,
-``rxb_frame`` and ``rxb_data`` span 7.296 um (x = 112.140 to 119.436 um).
+``rxa_data`` span 7.296 um (x = 37.452 to 44.748 um), and ``rxb_clk``,
+``rxb_frame`` and ``rxb_data`` span 7.296 um (x = 117.084 to 124.380 um).
 
 .. end generated pins
 
@@ -132,7 +132,7 @@ pair is off:
 
 The 528 east pins lie at the heights of their west pins on the same layers
 (largest difference 0.000 um), and the heights ascend from ``pt_in_data[0]``
-at y = 85.404 um to ``pt_in_ctrl[15]`` at y = 179.216 um. Even bits are on M4
+at y = 92.412 um to ``pt_in_ctrl[15]`` at y = 186.256 um. Even bits are on M4
 and odd bits on M6.
 
 .. end generated passthrough
@@ -142,7 +142,7 @@ The bus takes exactly two ``fab_clk`` cycles. The west stage registers
 and ``pt_out`` holds the word until edge n + 2, where the east neighbour
 captures it. There is no other logic on the bus. The bench checks this
 latency in each of its runs, and all of them passed on the RTL and on both
-netlists in the sign-off of run 11.
+netlists (synthesized and routed) in the sign-off of run 16.
 
 During a ``fab_rst_n`` reset both stages hold their control bits at 0, so
 ``pt_out_ctrl`` reads 0 from the second ``fab_clk`` edge of the reset. The
@@ -160,20 +160,21 @@ in VDD and VSS pairs across the width of the core:
 
 .. begin generated supply
 
-.. table:: Supply pins, run 11 (generated)
+.. table:: Supply pins, run 16 (generated)
 
    ===  =====  ======  ==========  ============  ===========  ===============  ================
    Net  Layer  Straps  Width (um)  First x (um)  Last x (um)  Mean pitch (um)  y (um)
    ===  =====  ======  ==========  ============  ===========  ===============  ================
-   VDD  M7     14      0.544       3.752         144.152      10.800           1.071 to 199.539
-   VSS  M7     14      0.544       3.080         143.480      10.800           1.071 to 199.539
+   VDD  M7     15      0.544       3.752         154.952      10.800           1.071 to 208.179
+   VSS  M7     15      0.544       3.080         154.280      10.800           1.071 to 208.179
    ===  =====  ======  ==========  ============  ===========  ===============  ================
 
 .. end generated supply
 
 Connect every M7 strap to your grid, with a via stack from your M8 straps
-(horizontal in ASAP7) at each crossing. Sign-off took all 14 straps of each net
-as ideal supplies, and the drop below holds only while all of them are fed.
+(horizontal in ASAP7) at each crossing. Sign-off took all 15 straps of each
+net as ideal supplies, and the drop below holds only while all of them are
+fed.
 
 The specification's static IR-drop limit is 3% per rail. Sign-off measured
 the block's own grid, from its M7 straps to the cell rails, at 0.7 V with the
@@ -182,14 +183,15 @@ the top add, the block's measured drop is its share of the 3%, and the rest is
 left for your grid from its supply to the block's straps.
 
 ====  =========================  ================
-Rail  Block's own drop (run 11)  Left for the top
+Rail  Block's own drop (run 16)  Left for the top
 ====  =========================  ================
-VDD   1.17% (8.21 mV)            1.83% (12.79 mV)
-VSS   1.22% (8.51 mV)            1.78% (12.49 mV)
+VDD   0.89% (6.26 mV)            2.11% (14.74 mV)
+VSS   0.93% (6.47 mV)            2.08% (14.53 mV)
 ====  =========================  ================
 
-The worst point of both rails is a clock buffer of rotate pipe 1 near
-(142.5, 122.9) um. The block draws 96.4 mW in that run (about 138 mA at
+The worst point of VDD is a clock buffer of bank unit 2 near
+(92.3, 115.8) um, and that of VSS a clock buffer of bank unit 3 near
+(124.8, 95.6) um. The block draws 100.2 mW in that run (about 143 mA at
 0.7 V), of which 49.0 mW is the SRAMs' share. Because the SRAM power rests on
 the SRAM model and on the specification's 3 mW per SRAM, the power and both
 drops are estimates. Note that the installed ASAP7 platform gives M8 and M9 no
@@ -208,10 +210,10 @@ block was closed with. In the shift mode all four clocks run at 10 ns
 
 ============  =====  ==========================  =====  ===============  ========================  =============
 Clock         Pin    Period                      Shift  Setup / hold     Mean register arrival,    Port register
-                                                        uncertainty      SS / TT / FF (run 11)     spread at SS
+                                                        uncertainty      SS / TT / FF (run 16)     spread at SS
 ============  =====  ==========================  =====  ===============  ========================  =============
-``core_clk``  north  0.9042 ns (1105.92 MHz)     10 ns  27.2 ps / 8 ps   269.4 / 205.0 / 171.6 ps  8.8 ps
-``fab_clk``   west   1.0 ns                      10 ns  30 ps / 8 ps     191.6 / 147.3 / 126.2 ps  9.8 ps
+``core_clk``  north  0.9042 ns (1105.92 MHz)     10 ns  27.2 ps / 8 ps   266.0 / 204.6 / 173.1 ps  23.3 ps
+``fab_clk``   west   1.0 ns                      10 ns  30 ps / 8 ps     193.0 / 148.8 / 127.6 ps  9.2 ps
 ``rxa_clk``   south  2.0 ns, data on both edges  10 ns  30 ps / 8 ps     see `Lane window`_        see `Lane window`_
 ``rxb_clk``   south  2.0 ns, data on both edges  10 ns  30 ps / 8 ps     see `Lane window`_        see `Lane window`_
 ============  =====  ==========================  =====  ===============  ========================  =============
@@ -223,11 +225,13 @@ The port budgets of ``core_clk`` and ``fab_clk`` count from the mean arrival
 of the clock at the block's registers, not from its pin. Clock the registers on
 your side of these ports at that time. The block's clock pin is then a sink
 that your tree must reach earlier than your own registers by the mean arrival
-in the table (269.4 ps for ``core_clk`` at SS), so give your clock tree builder
+in the table (266.0 ps for ``core_clk`` at SS), so give your clock tree builder
 that figure as the insertion delay of the pin. Any difference between the two
 comes out of your share of the port budget. The block's port registers lie
-within 10 ps of the mean at SS, TT and FF (run 11), and the mean stands for each
-of them.
+within 23.3 ps of the mean at SS, TT and FF, inside the 45.2 ps (5% of the
+period) that sign-off allows them, so the mean stands for each of them. The
+mean arrivals and the port register spreads are those of sign-off's clock
+check in run 16.
 
 Lane window
 -----------
@@ -246,19 +250,19 @@ is left inside the block when the data just meets the window, not extra room
 for your route.
 
 ====================================  ======  ================  ================
-Figure (run 9)                        Target  SS, lane A / B    FF, lane A / B
+Figure (run 16)                       Target  SS, lane A / B    FF, lane A / B
 ====================================  ======  ================  ================
-clock insertion from the pin          120 ps  63.6 / 64.8 ps    29.2 / 29.0 ps
-arrival spread at the capture flops   20 ps   5.5 / 4.1 ps      3.0 / 2.0 ps
-spread of pin-to-flop data delays     30 ps   4.9 / 6.0 ps      2.5 / 2.9 ps
-worst setup slack against the window  0 ps    107.5 / 109.3 ps  115.7 / 116.5 ps
-worst hold slack against the window   0 ps    91.3 / 88.7 ps    111.2 / 110.2 ps
+clock insertion from the pin          120 ps  65.6 / 62.3 ps    29.8 / 28.1 ps
+arrival spread at the capture flops   20 ps   5.6 / 3.5 ps      3.5 / 1.5 ps
+spread of pin-to-flop data delays     30 ps   4.7 / 5.8 ps      2.2 / 2.9 ps
+worst setup slack against the window  0 ps    108.0 / 103.5 ps  115.5 / 112.7 ps
+worst hold slack against the window   0 ps    90.0 / 94.1 ps    110.0 / 113.0 ps
 ====================================  ======  ================  ================
 
-The spreads come from ``make clock-report-final`` on extracted parasitics. The
-slacks come from ``make lane-report``, which used wire parasitics estimated
-from the placement of the routed layout. Neither script has run on run 11's
-database.
+All ten figures come from run 16's ``make signoff``, on the extracted
+parasitics of its routed layout. The insertion and the spreads are from
+``make clock-report-final``, and the slacks from ``make lane-report``, which
+times every lane bit on both edges.
 
 Lane credits
 ============
@@ -275,8 +279,8 @@ next pair at the block's pins. When ``rxa_ready`` falls, the engine must stop
 sending non-idle pairs within the same 8 ns.
 
 The bench models the engine at exactly 8 ns, and with it the sustained
-workload ran at 477.3 core cycles a repetition against the specification's 480
-(sign-off bench, run 11). The block's 5.9 ns is a budget of whole cycles and
+workload ran at 475.3 core cycles a repetition against the specification's 480
+(sign-off bench, run 16). The block's 5.9 ns is a budget of whole cycles and
 the credit output delay. It has not been measured on the layout.
 
 Port budgets
@@ -366,8 +370,8 @@ must send its first pair only after ``rxa_ready`` or ``rxb_ready`` rises, and
 the block drops the pairs that arrive earlier.
 
 The four-state reset simulation ran on the RTL and on the routed netlist of
-run 9 with four release schedules. All four passed, with no control
-output unknown after reset.
+run 16 with four release schedules. All four passed on both, with no control
+output unknown after reset, and the RTL and the netlist gave the same counts.
 
 ================================================  =====================================
 Schedule                                          Both readies high after the last
@@ -385,16 +389,16 @@ Scan
 There are eight chains, each on one clock and one edge order, so no chain
 needs a lockup latch. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 The reset synchronizers are the only flops outside the chains. The lengths
-below are those of run 9's routed database (``make scan-check``). The chains
-follow the cells and can change with the next synthesis.
+below are those of run 16's routed database (``make scan-check``). The chains
+follow the cells and change with each synthesis.
 
 =====  ============  ===================================================  =====  =============
 Chain  Clock         Contents                                             Flops  ``scan_out``
 =====  ============  ===================================================  =====  =============
-0      ``core_clk``  core flops, first quarter from the west              2,104  as shifted in
-1      ``core_clk``  core flops, second quarter                           2,104  as shifted in
-2      ``core_clk``  core flops, third quarter                            2,104  as shifted in
-3      ``core_clk``  core flops, fourth quarter                           2,105  inverted
+0      ``core_clk``  core flops, first quarter from the west              2,391  inverted
+1      ``core_clk``  core flops, second quarter                           2,391  inverted
+2      ``core_clk``  core flops, third quarter                            2,391  inverted
+3      ``core_clk``  core flops, fourth quarter                           2,391  inverted
 4      ``fab_clk``   west pass-through stage                              528    as shifted in
 5      ``fab_clk``   east pass-through stage                              528    as shifted in
 6      ``rxa_clk``   19 falling-edge capture flops, then lane A's others  352    as shifted in
@@ -412,7 +416,7 @@ odd length returns its bits inverted. To shift at 100 MHz:
 3. After each rising edge, drive each ``scan_in[n]`` so that it settles within
    4.0 ns of the edge, and read each ``scan_out[n]`` in the last 4.0 ns
    before the next rising edge.
-4. Shift 2,105 cycles (21.05 us) to load the longest chain. A bit reaches
+4. Shift 2,391 cycles (23.91 us) to load the longest chain. A bit reaches
    ``scan_out[n]`` after as many rising edges as its chain has flops, except
    on chains 6 and 7, whose falling-edge head takes ``scan_in`` half a cycle
    early. Their bits arrive one edge sooner (351).
@@ -420,8 +424,8 @@ odd length returns its bits inverted. To shift at 100 MHz:
 
 Note that the falling-edge head of chains 6 and 7 takes ``scan_in[6]`` and
 ``scan_in[7]`` at 5 ns, only 1 ns after the end of their 4.0 ns budget. That
-path is the worst of the shift mode, at 0.566 ns of setup slack at SS
-(run 11). The shift simulation of run 9's routed netlist shifted all eight
+path is the worst of the shift mode, at 0.563 ns of setup slack at SS
+(run 16). The shift simulation of run 16's routed netlist shifted all eight
 chains in this way, with ``scan_en`` held at 1 and all clocks from one source,
 and found no mismatch and no unknown bit. The block has no capture mode of its
 own. A capture cycle with ``scan_en`` at 0 is timed only by the functional
@@ -450,8 +454,9 @@ Hand-off views
 ==============
 
 ``make views`` writes the views of the final database into
-``build/prach_combiner/views/``. They are built from the routed database
-whose run is named in `Outline and pins`_.
+``build/prach_combiner/views/``. Those of release 1.0 were built from run 16's
+routed database, the one that the pin tables describe, and each was read back
+into the tool that consumes it.
 
 .. list-table::
    :header-rows: 1
@@ -501,44 +506,36 @@ before you sign off the top.
 Open items
 ==========
 
-The block is not signed off. In the latest sign-off (run 11) 25 checks passed,
-slack and electrical among them in all items. Its verdict read SIGNOFF FAIL
-because the pending list still held rows for slack and electrical, under which
-nothing failed any more, and those rows have since been removed. The items
-that remain are those of the pending list (``signoff/pending``) and the
-outline.
+Run 16's sign-off read SIGNOFF PASS: 28 checks passed and 6 had nothing to
+judge (antennas among them). Setup and hold are met at every corner in both
+modes, with 12.7 ps of setup at SS and 4.5 ps of hold at FF in the functional
+mode. Of the project's scripts in ``make signoff``, only the clock report
+failed:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 22 48 30
 
    * - Item
-     - Measured
-     - Target or state
-   * - one-section occasions
-     - 847.8 cycles a repetition (run 11)
-     - 480, limited by one 839-cycle drain at a time
-   * - ``core_clk`` skew at SS
-     - 83.5 ps (run 9)
+     - Measured (run 16)
+     - Target
+   * - ``core_clk`` skew at SS, pairs with CRPR
+     - 88.0 ps, ``u_output.fifo_q[10][33]`` late at 320.6 ps against
+       ``stream1_data[14]`` early at 232.7 ps (``make clock-report-final``).
+       At FF it is 65.8 ps, and the global spread is 54.9 ps at SS.
      - 80 ps
-   * - utilization of the routed layout
-     - 55.3% (run 11)
-     - 52% +/- 3
-   * - die area
-     - 31,068.9 um2 (run 11)
-     - 32,000 to 34,000 um2
-   * - ECO as make runs it
-     - not run
-     - make runs the ECO with 8 threads, and run 11's database came from a run with 4 threads (run 10)
 
-These were not measured or not checked on the database of these notes:
+The late clock is that of an output stage register on the stage's gated
+clock, and the early one that of a register on the ungated tree. The gated
+branch of the output stage carries the latest ``core_clk`` arrival of the
+block at SS and at FF. If your top times the block flat, expect its
+``core_clk`` sinks to spread by up to the figures above.
 
-* the lane report, clock report, scan check, scan simulation and reset
-  simulations, which ran on run 9's layout and netlist and have not completed
-  on run 11's,
-* DRC beyond the 68 of 336 windows that sign-off draws,
+These were not measured or not checked on run 16's database:
+
+* DRC beyond the 72 of 357 windows that sign-off draws,
 * LVS at device level, because ASAP7 has no LVS deck here and sign-off traces
   the metal and vias to the cells' pins,
 * antennas, because the kit has no antenna rules,
-* the credit round trip on the layout, and the fit of the Liberty views
-  against a flat run.
+* the credit round trip on the layout (see `Lane credits`_),
+* the fit of the Liberty views against a flat run.

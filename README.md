@@ -9,74 +9,83 @@ drained onto a 64-bit AXI4-Stream master and cleared behind the drain. A
 528-bit downlink bus passes through on its own clock. The block is flat in
 ASAP7 with `core_clk` at 1105.92 MHz.
 
-![Routed design, cells coloured by unit](runs/images/r13_route.png)
+![Routed design, cells coloured by unit](runs/images/r16_final.png)
 
-The picture is the detailed route of run 13 (`runs/r13_two_stream_drain.rst`),
-before its ECO, drawn by `scripts/layout_picture.py` with a legend of the
-unit colours: SRAMs in dark grey, bank units in the channels between the
-facing macro pairs, pass-through stages in the west and east strips, the
-output stage in the north band, the two rotate pipes in blue and the lane
-logic at the south edge. Cells whose names do not show their unit are grey.
+The picture is the final layout of run 16 (`runs/r16_eco_rounds.rst`), drawn
+by `scripts/layout_picture.py` with a legend of the unit colours: SRAMs in
+dark grey, bank units in the channels between the facing macro pairs,
+pass-through stages in the west and east strips, the output stage in the
+north band, the two rotate pipes in blue and the lane logic at the south
+edge. Cells whose names do not show their unit are grey.
 
 ## Status
 
-The design is not signed off. No `make signoff` has run on the current RTL.
+The layout of run 16 is signed off by `signoff`: a `make signoff` at commit
+d11e16c gave SIGNOFF PASS, 28 checks passed in both modes (`func` and
+`shift`) at SS, TT and FF, with `signoff/pending` empty at that commit. One
+target of the specification that `signoff` does not judge is missed: the
+project's clock report reads 88.0 ps of pairwise `core_clk` skew with CRPR at
+SS against 80 ps. So the hand-off is not closed, and release 1.0 goes out
+with that item open. Every other project script passes on the same database.
+
+Run 16 took its stages up to detailed route from run 15, a `make signoff` of
+commit 1ba8234 in a fresh clone from an empty build folder, because their
+inputs are equal in content at both commits. Run 15 failed only FF hold, by
+2.0 ps on one endpoint that its single ECO round had moved. The ECO now runs
+in rounds, and run 16's second round met it (`runs/r16_eco_rounds.rst`).
 
 The RTL changed after the freeze at 7de6871, for a written reason: the
 one-section goal failed at 847.8 cycles a repetition (run 11), because an
 ungrouped occasion drained on one stream, one subcarrier a cycle. Ungrouped
 occasions now drain on both streams, two subcarriers a cycle, with the fixes
 of a second design review (D1 to D6 in `doc/design_review.rst`). The new RTL
-freeze is declared at commit 848fe42. The bench passes all 12 runs on it,
-with 477.2 cycles a repetition for one-section occasions in the steady state.
+freeze is declared at commit 848fe42.
 
-The die is now sized for the routed design, inside the outline goal of
-32,000 to 34,000 um2. On the RTL of 7de6871 that gives 33,079 um2, which
-routed at 52.0% and met setup and hold at SS and FF after extraction without
-an ECO (run 12). The new RTL adds 820 um2 of cells, so the die is capped at
-the goal (33,786 um2) and the design fills 53.6% of the core at global
-route, inside 52 +/- 2 (run 13). Run 13 reached a clean detailed route, and
-its extraction before the ECO met setup at SS and FF and hold at SS, with FF
-hold 0.9 ps short on 3 endpoints and 2 slew pins on one tie net, which the
-ECO repairs. The ECO's reroute, fill and sign-off had not ended when these
-figures were written, so the new RTL has no sign-off verdict or result of
-the project's scripts on its layout yet.
+Release 1.0 is commit d11e16c, tagged `v1.0`: the commit of run 16, whose
+`make signoff`, `make views` and `signoff run --release` ran in a fresh clone
+at that commit, with run 15's checkpoints up to detailed route. Its record
+is `runs/r17_release.rst`. The README's figures come from run 16 unless a row
+names another run, and were written at the commit that adds that record.
 
-Figures below name their run. Runs 9 and 11 are on the RTL of 7de6871 and
-the outline before it was resized. The README's figures come from commit
-8b4560c and earlier.
-
-| Target (specification) | Measured | Source | State |
+| Target (specification) | Measured (run 16 unless named) | Source | State |
 | --- | --- | --- | --- |
-| Sustained rate, 480 cycles per repetition | 475.3 | bench `+test=workload` on 848fe42 | met |
-| One-section occasions, 480 cycles per repetition | 477.2 (847.8 on 7de6871) | same run, steady state over 20 occasions a lane | met on the RTL, not yet by a sign-off run |
-| Grouped, one section a lane / ungrouped on one lane | 479.9 / 475.9 | same run | met |
-| Bench, 12 runs, bit-exact packets | all pass | `signoff --only lock,design,bench` on 848fe42 | met; netlists not yet simulated |
-| Coverage, 90% of lines and branches | 100% and 100% | same bench, coverage item | met |
-| Mutants, 85% of 30 and 70% of 20 | 90% and 85% | same bench, mutants item | met; six survivors change no port (`tb/README.rst`) |
-| Outline, 32,000 to 34,000 um2 | 33,786 um2 (run 13), 33,079 um2 (run 12) | floorplan | met by the floorplan, not yet by a sign-off run |
-| Utilization 52% | 52.0% routed (run 12), 53.6% at global route (run 13) | `report_design_area` | run 13 capped by the outline goal |
-| Aspect 1.3 tall to 1 wide | 1.30 | floorplan check, runs 12 and 13 | met |
-| Setup at SS, routed and extracted | met before the ECO (run 13); met without ECO (run 12); +6.1 ps (run 11) | ECO stage extraction, finish stage, sign-off | met on the flow's extraction, not yet by sign-off |
-| Hold at FF | -0.9 ps before the ECO (run 13); met (run 12); +4.5 ps (run 11) | ECO stage extraction, finish stage, sign-off | repaired by the ECO, not yet signed off |
-| Slew within Liberty's limits | 0 pins (run 11); 6 pins on one tie net at global route (run 13) | sign-off, global route | open on the new RTL: the tie net must be split after global placement |
-| `core_clk` skew 80 ps, pairs with CPPR | 70.1 ps at SS, 45.1 ps at FF | `scripts/clock_report.tcl` on run 11's database | met; 84.1 ps by the old whole-path derate |
-| `core_clk` global spread, no derate | 47.7 ps at SS, 30.8 ps at FF | same | met |
-| `core_clk` insertion 350 ps | 313.1 ps at SS | same | met |
-| Lane insertion 120 ps, arrival spread 20 ps, data spread 30 ps | 62.3 / 65.2, 4.1 / 4.5, 5.2 / 7.0 ps at SS (A / B) | `make views` lane report on run 11's extracted layout | met |
-| Lane window, every bit at SS and FF | worst setup 104.2 ps, hold 91.3 ps | same | met |
-| SLVT at most 35% of cells | 2.7% | global route, run 13 | met |
-| Routing on M1 to M7 | signals on M2 to M7 | flow settings and floorplan check | met |
-| Static IR drop 3% per rail | 1.22% | sign-off, run 11 | met on the old RTL |
-| DRC and LVS | pass (DRC on 68 of 336 windows) | sign-off, run 11 | met on the old RTL |
-| Scan shift through eight chains | pass on the routed netlist | `make scan-sim`, run 9 | old RTL |
-| Four-state reset simulation | pass on the RTL of 848fe42; pass on run 9's routed netlist | `make reset-sim`, `make reset-sim-netlist` (run 9) | met on the RTL; netlist of the new RTL not yet simulated |
+| Sustained rate, 480 cycles per repetition | 475.3 | signoff bench | met |
+| One-section occasions, 480 cycles per repetition | 477.2 (847.8 on 7de6871) | signoff bench, steady state over 20 occasions a lane | met |
+| Grouped, one section a lane / ungrouped on one lane | 479.9 / 475.9 | bench `+test=workload` on 848fe42 (`tb/README.rst`) | met, 0.1 cycle of margin when grouped |
+| Bench, 12 runs, bit-exact packets | all pass on the RTL and both netlists | signoff bench and gatesim | met |
+| Coverage, 90% of lines and branches | 100% and 100% | signoff coverage | met |
+| Mutants, 85% of 30 and 70% of 20 | 90% and 85% | signoff mutants | met; six survivors change no port (`tb/README.rst`) |
+| Outline, 32,000 to 34,000 um2 | 33,786 um2 (161.46 x 209.25 um) | signoff size | met |
+| Utilization 52% | 53.6% routed | signoff, `scripts/check_floorplan.tcl` | the die is capped at the outline goal; within 52 +/- 2 |
+| Aspect 1.3 tall to 1 wide | 1.300 | floorplan check | met |
+| Setup, `func` at SS / TT / FF | +12.7 / +107.7 / +112.7 ps | signoff slack | met |
+| Hold, `func` at SS / TT / FF | +19.1 / +11.0 / +4.5 ps | signoff slack | met |
+| `shift` mode, setup at SS / hold at FF | +563.0 / +4.5 ps | signoff slack | met |
+| Slew and capacitance within Liberty's limits | 0 pins | signoff electrical | met |
+| `core_clk` skew 80 ps, pairs with CRPR | 88.0 ps at SS, 65.8 ps at FF | `scripts/clock_report.tcl` | **missed at SS** (signoff's own skew figure: 53.2 ps) |
+| `core_clk` global spread, no derate | 54.9 ps at SS, 44.3 ps at FF | same | met |
+| `core_clk` insertion 350 ps | 320.6 ps at SS | same | met |
+| Lane insertion 120 ps, arrival spread 20 ps, data spread 30 ps | 65.6 / 62.3, 5.6 / 3.5, 4.7 / 5.8 ps at SS (A / B) | same | met |
+| Lane window, every bit at SS and FF | worst setup 103.5 ps, hold 90.0 ps | `make lane-report` | met |
+| SLVT at most 35% of cells | 2.7% | floorplan check | met |
+| Routing on M1 to M7 | signals on M2 to M7 | signoff routing, floorplan check | met |
+| Static IR drop 3% per rail | 0.93% (6.5 mV) | signoff ir | met |
+| DRC and LVS | pass (DRC on 72 of 357 windows) | signoff drc, lvs | met |
+| Scan shift through eight chains | pass on the routed netlist, 0 mismatches | `make scan-sim` | met |
+| Four-state reset simulation | pass on the RTL and the routed netlist | `make reset-sim`, `make reset-sim-netlist` | met |
+| Hand-off views | 13 views, each read back into its tool | `make views` on run 16's database | met; `make views-bad` last ran on run 11's database |
+| Release bars | SIGNOFF PASS, 29 checks passed (record included) | `signoff run --release` on run 16's build | met |
 
 Figures that rest on the SRAM's typical-only timing view or its power
-estimate are estimates. Open work, in order: the ECO, fill and sign-off of
-the new RTL's layout from a clean checkout, with the reset synchronizers'
-tie net split after global placement; the
-project's scripts on that database; `make views` on it; and the release.
+estimate are estimates. Open: the pairwise
+`core_clk` skew (row `core_clk_pair_skew` of `signoff/pending`). Its worst
+pair is an output-stage FIFO flop behind `u_output.u_clock_gate`, which the
+tree builder drives from a leaf buffer of the main tree, against an ungated
+flop. `-balance_levels` is obsolete in the installed OpenROAD and changed
+nothing. Driving the gate from a higher level of the main tree is the next
+step, judged on the extracted layout. Not checked: DRC outside signoff's
+windows, LVS at device level (no deck), antennas (no rules in the kit), the
+credit round trip on the layout, and the Liberty views against a flat run.
 
 ## Using the repository
 
@@ -93,12 +102,14 @@ through global placement, then `signoff run --early`, the floorplan check
 (`scripts/check_floorplan.tcl`) and the scan check (`scripts/check_scan.tcl`)
 on the global placement.
 
-The whole sign-off, which takes about four hours on 8 threads:
+The whole sign-off, which took 2 h 31 min on 8 threads from an empty build
+folder in run 15 (the ECO's second round of run 16 adds about 20 minutes):
 
     make signoff NUM_CORES=8
 
-It builds the layout to GDS, ECO included (`ECO=0` passes the routed database
-on without it), runs the whole `signoff run`, and then the lane report, the
+It builds the layout to GDS, ECO included (up to three rounds of repair and
+reroute, each from the extraction of the round before; `ECO=0` passes the
+routed database on without it), runs the whole `signoff run`, and then the lane report, the
 scan check and shift simulation, the reset simulation on the RTL and the
 routed netlist, the clock report on the extracted layout and
 `scripts/check_floorplan.tcl` on the routed layout. It fails if any of them
@@ -110,8 +121,10 @@ Other targets: `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`,
 from placement parasitics), `make lane-report` (setup and hold of every lane
 bit at SS and FF, one corner a session, on the extracted parasitics),
 `make views` (the hand-off views, each read back into its tool) with
-`make views-bad`, `make clock-report-bad`, and `make pin-table` for the
-tables of the integration notes.
+`make views-bad`, `make clock-report-bad`, `make pin-table` for the
+tables of the integration notes, and `make worst-paths` (the worst three
+paths of each mode, corner and check from signoff's timing reports) with
+`make worst-paths-bad`.
 
 Required tools, as installed on the machine: Yosys with `read_slang`,
 OpenROAD and OpenSTA, Verilator, Icarus Verilog 13, KLayout, Python 3 with pytest, the ASAP7
