@@ -20,9 +20,10 @@ edge. Cells whose names do not show their unit are grey.
 
 ## Status
 
-The layout of run 16 is signed off by `signoff`: a `make signoff` at commit
-d11e16c gave SIGNOFF PASS, 28 checks passed in both modes (`func` and
-`shift`) at SS, TT and FF, with `signoff/pending` empty at that commit. One
+The design is not signed off against the whole specification. The layout of
+run 16 passes `signoff`: a `make signoff` at commit d11e16c gave SIGNOFF
+PASS, 28 checks passed in both modes (`func` and `shift`) at SS, TT and FF,
+with `signoff/pending` empty at that commit. One
 target of the specification that `signoff` does not judge is missed: the
 project's clock report reads 88.0 ps of pairwise `core_clk` skew with CRPR at
 SS against 80 ps. So the hand-off is not closed, and release 1.0 goes out
