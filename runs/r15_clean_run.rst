@@ -101,9 +101,8 @@ signoff's own clock checks (skew 52.6 ps) pass.
 
 ``clock_tree_synthesis -balance_levels`` was tried on this run's placement in
 a scratch folder: the installed OpenROAD reports the option as obsolete
-(CTS-0132), and the tree came out identical. A fix that drives each clock gate
-from one level higher in the main tree, as the SRAM clock buffers already
-are, has not been tried.
+(CTS-0132), and the tree came out identical. Two trials that drive clock gates
+from one level higher in the main tree are in *ECO in rounds and sign-off*.
 
 Worst paths
 -----------

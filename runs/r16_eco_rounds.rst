@@ -106,11 +106,26 @@ stage's FIFO is clocked through ``u_output.u_clock_gate``, which the tree
 builder drives from a leaf buffer of the main tree, with five more levels
 below it. signoff's own clock checks (skew 53.2 ps) and the global spread
 without derates pass. The miss is listed in ``signoff/pending`` as a row of
-the project's own. The next step is to drive each clock gate from a higher
-level of the main tree after the tree is built, as is done for the SRAM
-clock buffers, and to judge it on the extracted layout, where the miss
-appears: on run 15's clock tree with placement estimates the same script
-read 74.2 ps.
+the project's own. 
+Three attempts were judged in scratch folders, with ``flow/cts.tcl``
+changed as named and run on run 15's placement, at the clock tree, where
+the script reads placement estimates (74.2 ps at SS as built):
+
+====================================================  ==============  ===============
+Attempt                                               Skew at SS      Global spread
+====================================================  ==============  ===============
+``clock_tree_synthesis -balance_levels``              74.2 ps         34.5 ps
+all 11 clock gates driven one level higher            92.6 ps         54.4 ps
+only ``u_output.u_clock_gate`` one level higher       74.2 ps         48.5 ps
+====================================================  ==============  ===============
+
+``-balance_levels`` is obsolete in the installed OpenROAD (CTS-0132), and the
+tree came out identical. Moving every gate made the bank units' gated flops
+early against their SRAMs. Moving only the output stage's gate took its FIFO
+flops about 50 ps earlier, so that they became the earliest sinks at FF
+(``u_output.fifo_q[14][62]`` at 156.5 ps); the worst pair stayed an SRAM
+against its bank unit. Whether that brings the routed figure under 80 ps, or
+overshoots, needs a routed and extracted run, which has not been made.
 
 Not checked on this database: DRC outside signoff's 72 windows, LVS at
 device level, antennas (the kit has none), and the credit round trip on the

@@ -82,9 +82,9 @@ estimate are estimates. Open: the pairwise
 `core_clk` skew (row `core_clk_pair_skew` of `signoff/pending`). Its worst
 pair is an output-stage FIFO flop behind `u_output.u_clock_gate`, which the
 tree builder drives from a leaf buffer of the main tree, against an ungated
-flop. `-balance_levels` is obsolete in the installed OpenROAD and changed
-nothing. Driving the gate from a higher level of the main tree is the next
-step, judged on the extracted layout. Not checked: DRC outside signoff's
+flop. Of three attempts judged at the clock tree on run 15's placement, driving
+only that gate from one level higher in the main tree took its flops about
+50 ps earlier; it still needs a routed, extracted run (`runs/r16_eco_rounds.rst`). Not checked: DRC outside signoff's
 windows, LVS at device level (no deck), antennas (no rules in the kit), the
 credit round trip on the layout, and the Liberty views against a flat run.
 
