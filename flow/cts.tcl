@@ -51,6 +51,47 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable -apply_ndr none -repair_clock_nets
 
+# Drive the output stage's clock gate from one tree level higher
+# The builder hangs u_output.u_clock_gate below a leaf buffer of the main tree
+# and builds five levels under it, so the output FIFO's flops arrived about
+# 60 ps after the ungated flops that they exchange data with (88.0 ps of
+# pairwise skew on run 16's extracted layout). Driving the gate from the net
+# above that leaf buffer takes one buffer out of the gated branch. Only this
+# gate moves: moving all eleven made the bank units' gated flops early against
+# their SRAMs (92.6 ps at the clock tree on run 15's placement).
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match u_output.u_clock_gate.* [$inst getName]]} {
+    lappend gates $inst
+  }
+}
+if {[llength $gates] != 1} {
+  error "cts: found [llength $gates] clock gates of the output stage, expected 1"
+}
+set gate [lindex $gates 0]
+set gate_clock [$gate findITerm CLK]
+set leaf [$gate_clock getNet]
+set leaf_buffer NULL
+foreach iterm [$leaf getITerms] {
+  if {[$iterm getIoType] eq "OUTPUT"} {
+    set leaf_buffer [$iterm getInst]
+  }
+}
+if {$leaf_buffer eq "NULL" || ![regexp {^BUF} [[$leaf_buffer getMaster] getName]]} {
+  error "cts: the output stage's clock gate is not driven by a tree buffer on [$leaf getName]"
+}
+set upper [[$leaf_buffer findITerm A] getNet]
+puts [format "cts: %s moved from %s (below %s) to %s" [$gate getName] [$leaf getName] \
+  [$leaf_buffer getName] [$upper getName]]
+$gate_clock disconnect
+$gate_clock connect $upper
+if {[llength [$leaf getITerms]] == 1} {
+  # The leaf buffer drove the gate alone: remove it with its net.
+  puts "cts: [$leaf_buffer getName] has no load left and is removed"
+  odb::dbInst_destroy $leaf_buffer
+  odb::dbNet_destroy $leaf
+}
+
 # Nets of an ungated tree that drive registers
 # Clock gates and SRAMs count as sequential cells, so they are left out here.
 proc leaf_nets {root} {
