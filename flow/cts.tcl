@@ -51,46 +51,50 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable -apply_ndr none -repair_clock_nets
 
-# Drive the output stage's clock gate from one tree level higher
-# The builder hangs u_output.u_clock_gate below a leaf buffer of the main tree
-# and builds five levels under it, so the output FIFO's flops arrived about
-# 60 ps after the ungated flops that they exchange data with (88.0 ps of
-# pairwise skew on run 16's extracted layout). Driving the gate from the net
-# above that leaf buffer takes one buffer out of the gated branch. Only this
-# gate moves: moving all eleven made the bank units' gated flops early against
+# Drive a clock gate from the net above the buffer that drives it
+proc drive_gate_higher {name} {
+  set gate NULL
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string map {\\ {}} [$inst getName]] eq $name} {
+      set gate $inst
+    }
+  }
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "cts: no clock gate $name"
+  }
+  set gate_clock [$gate findITerm CLK]
+  set net [$gate_clock getNet]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    error "cts: $name is not driven by a tree buffer on [$net getName]"
+  }
+  set upper [[$driver findITerm A] getNet]
+  puts "cts: $name moved from [$net getName] (below [$driver getName]) to [$upper getName]"
+  $gate_clock disconnect
+  $gate_clock connect $upper
+  if {[llength [$net getITerms]] == 1} {
+    puts "cts: [$driver getName] has no load left and is removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+
+# Take one buffer out of three gated branches
+# The builder hangs the output stage's gate below a leaf buffer of the main
+# tree with five levels under it, and the gates of banks 4 and 5 at the end of
+# a chain of four delay buffers. On extracted layouts their flops arrived
+# about 60 ps (run 16) and 24 ps (run 18) after the mean of the ungated flops
+# that they exchange data with, which gave 88.0 and 82.0 ps of pairwise skew.
+# Moving all eleven gates up made the bank units' gated flops early against
 # their SRAMs (92.6 ps at the clock tree on run 15's placement).
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [string match u_output.u_clock_gate.* [$inst getName]]} {
-    lappend gates $inst
-  }
-}
-if {[llength $gates] != 1} {
-  error "cts: found [llength $gates] clock gates of the output stage, expected 1"
-}
-set gate [lindex $gates 0]
-set gate_clock [$gate findITerm CLK]
-set leaf [$gate_clock getNet]
-set leaf_buffer NULL
-foreach iterm [$leaf getITerms] {
-  if {[$iterm getIoType] eq "OUTPUT"} {
-    set leaf_buffer [$iterm getInst]
-  }
-}
-if {$leaf_buffer eq "NULL" || ![regexp {^BUF} [[$leaf_buffer getMaster] getName]]} {
-  error "cts: the output stage's clock gate is not driven by a tree buffer on [$leaf getName]"
-}
-set upper [[$leaf_buffer findITerm A] getNet]
-puts [format "cts: %s moved from %s (below %s) to %s" [$gate getName] [$leaf getName] \
-  [$leaf_buffer getName] [$upper getName]]
-$gate_clock disconnect
-$gate_clock connect $upper
-if {[llength [$leaf getITerms]] == 1} {
-  # The leaf buffer drove the gate alone: remove it with its net.
-  puts "cts: [$leaf_buffer getName] has no load left and is removed"
-  odb::dbInst_destroy $leaf_buffer
-  odb::dbNet_destroy $leaf
-}
+drive_gate_higher u_output.u_clock_gate.u_icg
+drive_gate_higher {u_accumulator.g_bank[4].u_bank_unit.u_clock_gate.u_icg}
+drive_gate_higher {u_accumulator.g_bank[5].u_bank_unit.u_clock_gate.u_icg}
 
 # Nets of an ungated tree that drive registers
 # Clock gates and SRAMs count as sequential cells, so they are left out here.
