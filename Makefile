@@ -9,7 +9,7 @@ PYTHON ?= python3
 
 export NUM_CORES
 
-.PHONY: all ci ci-checks ci-flow model bench check-generated early check-floorplan picture lane-report reset-sim reset-sim-netlist reset-sim-bad clock-report-final clock-report-bad check-final signoff worst-paths worst-paths-bad clean
+.PHONY: all ci ci-checks ci-flow model bench check-generated early check-floorplan picture lane-report reset-sim reset-sim-netlist reset-sim-bad clock-report-final clock-report-bad gate-report check-final signoff worst-paths worst-paths-bad clean
 
 all: place
 
@@ -100,6 +100,15 @@ clock-report-bad: $(BUILD)/6_final.odb $(LIB_STAMP)
 	  CLOCK_ODB=$(BUILD)/6_final.odb CLOCK_SPEF=$(BUILD)/6_final_CORNER.spef \
 	  openroad -no_init -exit scripts/clock_report.tcl 2>&1 | tee build/clock_report_bad/bad.log
 	grep -q '^clock_report: FAIL, core_clk over the 80.0 ps skew target: skew .* at ss, skew .* at ff, global spread .* at ss, global spread .* at ff' build/clock_report_bad/bad.log
+
+# arrival of each clock gate's registers against the ungated ones, at SS
+# An empty GATE_SPEF reads a placement estimate.
+GATE_ODB ?= $(BUILD)/6_final.odb
+GATE_SPEF ?= $(BUILD)/6_final_ss.spef
+gate-report: $(LIB_STAMP)
+	GATE_ODB=$(GATE_ODB) GATE_SPEF=$(GATE_SPEF) openroad -no_init -exit scripts/gate_report.tcl \
+	  2>&1 | tee $(BUILD)/logs/gate_report.log | grep '^gate_report:'
+	grep -q '^gate_report: [0-9]* clock gates' $(BUILD)/logs/gate_report.log
 
 # floorplan, threshold-voltage and scan targets of the routed layout
 check-final: $(BUILD)/6_final.odb
