@@ -24,6 +24,8 @@ Run  RTL         Stage reached       SS WNS (ps)  SS TNS (ps)  FF hold     Overf
 14   7de6871     ECO (8)             +7.4         0            +5.3        -         0      -           r14_incremental_eco.rst
 15   848fe42     sign-off (9)        +12.7        0            -2.0        0         0      17,685      r15_clean_run.rst
 16   848fe42     sign-off (10)       +12.7        0            +4.5        0         0      17,685      r16_eco_rounds.rst
+18   848fe42     sign-off (11)       +24.8        0            +5.2        0         0      17,683      r18_output_gate.rst
+19   848fe42     sign-off (12)       +18.6        0            +1.9        0         0      17,686      r19_gate_balance.rst
 ===  ==========  ==================  ===========  ===========  ==========  ========  =====  ==========  ============================
 
 (1) The scan inputs of the two lane chains against the rising lane edge. The
@@ -68,3 +70,14 @@ stages up to detailed route were taken from run 15, since their inputs are
 equal in content at both commits; the ECO, finish, GDS, signoff and the
 scripts ran anew. Times are signoff's, whose verdict was SIGNOFF PASS. The
 project's clock report measured 88.0 ps of pairwise ``core_clk`` skew at SS.
+
+(11) A clean ``make signoff`` at commit cd2cd67 from an empty build folder,
+with the output stage's clock gate one level higher. Times are signoff's,
+whose verdict was SIGNOFF PASS. The project's clock report measured 81.9 ps
+of pairwise ``core_clk`` skew at SS.
+
+(12) ``make signoff`` at commit 532b131, with the gates of banks 4 and 5 one
+delay buffer higher as well. The stages up to placement were taken from run
+18, since their inputs are equal in content at both commits. Times are
+signoff's, whose verdict was SIGNOFF PASS, and every project script passed
+(pairwise skew 74.5 ps at SS).
