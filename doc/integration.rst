@@ -12,13 +12,14 @@ west edge to the east edge at the height of the macro field. What the ports
 carry is given in *prach_combiner interface*, and the design in
 *prach_combiner specification*.
 
-The block is signed off by run 16, a ``make signoff`` of commit d11e16c
-(release 1.0): sign-off read SIGNOFF PASS in both modes. One target of the
-specification that sign-off does not judge is still missed, the pairwise
-``core_clk`` skew at SS (see `Open items`_). Every other script of ``make
-signoff`` passed on the same database. Every measured figure in this guide
-comes from run 16 and names it, and the pin tables and the views describe its
-routed database.
+The block is signed off by run 19 (release 1.1), a ``make signoff`` of commit
+532b131 that took its stages up to placement from run 18, whose inputs are
+the same.
+Sign-off read SIGNOFF PASS in both modes, and every script of ``make signoff``
+passed on the same database, the clock report included, so the pairwise
+``core_clk`` skew is now within its target (see `Open items`_). Every measured
+figure in this guide comes from run 19 and names it, and the pin tables and
+the views describe its routed database.
 
 Outline and pins
 ================
@@ -27,10 +28,10 @@ The die is sized for the routed design at 52% utilization and 1.3 tall to
 1 wide, and it is capped at the specification's outline goal of 32,000 to
 34,000 um2 (*prach_combiner specification*, Die size). The cells of the
 current RTL need slightly more than the goal allows at 52%, so the die sits at
-the cap and the routed design fills 53.6% of the core (run 16). The
+the cap and the routed design fills 53.6% of the core (run 19). The
 floorplan places the pins relative to the core and the macro field, so the
 pins move whenever the outline changes. The tables below are generated from
-run 16's routed database. After a change of the outline, regenerate them from
+run 19's routed database. After a change of the outline, regenerate them from
 the new routed database and commit them:
 
 .. code-block:: text
@@ -44,10 +45,10 @@ database, and passes only if the generator refuses that copy.
 .. begin generated outline
 
 The tables marked as generated are written by ``scripts/pin_table.tcl``
-(``make pin-table``) from ``6_final.odb`` of run 16 (SHA-256
-724219b32dc9afd8). Regenerate them with the script rather than edit them.
+(``make pin-table``) from ``6_final.odb`` of run 19 (SHA-256
+dec1d8012df116be). Regenerate them with the script rather than edit them.
 
-.. table:: Outline, run 16 (generated)
+.. table:: Outline, run 19 (generated)
 
    ===================  =======================================
    Figure               Value
@@ -67,7 +68,7 @@ follow each edge from west to east or from south to north.
 
 .. begin generated pins
 
-.. table:: Signal pins, run 16 (generated)
+.. table:: Signal pins, run 19 (generated)
 
    =====  ====  =======================  ===  ======  =========  =======  ===============
    Edge   Pins  Ports                    Dir  Layer   From (um)  To (um)  Mean pitch (um)
@@ -142,7 +143,7 @@ The bus takes exactly two ``fab_clk`` cycles. The west stage registers
 and ``pt_out`` holds the word until edge n + 2, where the east neighbour
 captures it. There is no other logic on the bus. The bench checks this
 latency in each of its runs, and all of them passed on the RTL and on both
-netlists (synthesized and routed) in the sign-off of run 16.
+netlists (synthesized and routed) in the sign-off of run 19.
 
 During a ``fab_rst_n`` reset both stages hold their control bits at 0, so
 ``pt_out_ctrl`` reads 0 from the second ``fab_clk`` edge of the reset. The
@@ -160,7 +161,7 @@ in VDD and VSS pairs across the width of the core:
 
 .. begin generated supply
 
-.. table:: Supply pins, run 16 (generated)
+.. table:: Supply pins, run 19 (generated)
 
    ===  =====  ======  ==========  ============  ===========  ===============  ================
    Net  Layer  Straps  Width (um)  First x (um)  Last x (um)  Mean pitch (um)  y (um)
@@ -183,10 +184,10 @@ the top add, the block's measured drop is its share of the 3%, and the rest is
 left for your grid from its supply to the block's straps.
 
 ====  =========================  ================
-Rail  Block's own drop (run 16)  Left for the top
+Rail  Block's own drop (run 19)  Left for the top
 ====  =========================  ================
-VDD   0.89% (6.26 mV)            2.11% (14.74 mV)
-VSS   0.93% (6.47 mV)            2.08% (14.53 mV)
+VDD   0.91% (6.35 mV)            2.09% (14.65 mV)
+VSS   0.93% (6.52 mV)            2.07% (14.48 mV)
 ====  =========================  ================
 
 The worst point of VDD is a clock buffer of bank unit 2 near
@@ -210,10 +211,10 @@ block was closed with. In the shift mode all four clocks run at 10 ns
 
 ============  =====  ==========================  =====  ===============  ========================  =============
 Clock         Pin    Period                      Shift  Setup / hold     Mean register arrival,    Port register
-                                                        uncertainty      SS / TT / FF (run 16)     spread at SS
+                                                        uncertainty      SS / TT / FF (run 19)     spread at SS
 ============  =====  ==========================  =====  ===============  ========================  =============
-``core_clk``  north  0.9042 ns (1105.92 MHz)     10 ns  27.2 ps / 8 ps   266.0 / 204.6 / 173.1 ps  23.3 ps
-``fab_clk``   west   1.0 ns                      10 ns  30 ps / 8 ps     193.0 / 148.8 / 127.6 ps  9.2 ps
+``core_clk``  north  0.9042 ns (1105.92 MHz)     10 ns  27.2 ps / 8 ps   257.2 / 197.0 / 166.2 ps  18.3 ps
+``fab_clk``   west   1.0 ns                      10 ns  30 ps / 8 ps     198.3 / 153.9 / 132.6 ps  9.4 ps
 ``rxa_clk``   south  2.0 ns, data on both edges  10 ns  30 ps / 8 ps     see `Lane window`_        see `Lane window`_
 ``rxb_clk``   south  2.0 ns, data on both edges  10 ns  30 ps / 8 ps     see `Lane window`_        see `Lane window`_
 ============  =====  ==========================  =====  ===============  ========================  =============
@@ -225,13 +226,13 @@ The port budgets of ``core_clk`` and ``fab_clk`` count from the mean arrival
 of the clock at the block's registers, not from its pin. Clock the registers on
 your side of these ports at that time. The block's clock pin is then a sink
 that your tree must reach earlier than your own registers by the mean arrival
-in the table (266.0 ps for ``core_clk`` at SS), so give your clock tree builder
+in the table (257.2 ps for ``core_clk`` at SS), so give your clock tree builder
 that figure as the insertion delay of the pin. Any difference between the two
 comes out of your share of the port budget. The block's port registers lie
-within 23.3 ps of the mean at SS, TT and FF, inside the 45.2 ps (5% of the
+within 18.3 ps of the mean at SS, TT and FF, inside the 45.2 ps (5% of the
 period) that sign-off allows them, so the mean stands for each of them. The
 mean arrivals and the port register spreads are those of sign-off's clock
-check in run 16.
+check in run 19.
 
 Lane window
 -----------
@@ -250,16 +251,16 @@ is left inside the block when the data just meets the window, not extra room
 for your route.
 
 ====================================  ======  ================  ================
-Figure (run 16)                       Target  SS, lane A / B    FF, lane A / B
+Figure (run 19)                       Target  SS, lane A / B    FF, lane A / B
 ====================================  ======  ================  ================
-clock insertion from the pin          120 ps  65.6 / 62.3 ps    29.8 / 28.1 ps
-arrival spread at the capture flops   20 ps   5.6 / 3.5 ps      3.5 / 1.5 ps
-spread of pin-to-flop data delays     30 ps   4.7 / 5.8 ps      2.2 / 2.9 ps
-worst setup slack against the window  0 ps    108.0 / 103.5 ps  115.5 / 112.7 ps
-worst hold slack against the window   0 ps    90.0 / 94.1 ps    110.0 / 113.0 ps
+clock insertion from the pin          120 ps  66.5 / 61.5 ps    30.1 / 27.7 ps
+arrival spread at the capture flops   20 ps   5.6 / 3.5 ps      3.4 / 1.5 ps
+spread of pin-to-flop data delays     30 ps   4.4 / 5.7 ps      2.1 / 2.8 ps
+worst setup slack against the window  0 ps    109.2 / 103.0 ps  115.8 / 112.3 ps
+worst hold slack against the window   0 ps    89.3 / 95.2 ps    109.7 / 113.6 ps
 ====================================  ======  ================  ================
 
-All ten figures come from run 16's ``make signoff``, on the extracted
+All ten figures come from run 19's ``make signoff``, on the extracted
 parasitics of its routed layout. The insertion and the spreads are from
 ``make clock-report-final``, and the slacks from ``make lane-report``, which
 times every lane bit on both edges.
@@ -280,7 +281,7 @@ sending non-idle pairs within the same 8 ns.
 
 The bench models the engine at exactly 8 ns, and with it the sustained
 workload ran at 475.3 core cycles a repetition against the specification's 480
-(sign-off bench, run 16). The block's 5.9 ns is a budget of whole cycles and
+(sign-off bench, run 19). The block's 5.9 ns is a budget of whole cycles and
 the credit output delay. It has not been measured on the layout.
 
 Port budgets
@@ -370,7 +371,7 @@ must send its first pair only after ``rxa_ready`` or ``rxb_ready`` rises, and
 the block drops the pairs that arrive earlier.
 
 The four-state reset simulation ran on the RTL and on the routed netlist of
-run 16 with four release schedules. All four passed on both, with no control
+run 19 with four release schedules. All four passed on both, with no control
 output unknown after reset, and the RTL and the netlist gave the same counts.
 
 ================================================  =====================================
@@ -389,7 +390,7 @@ Scan
 There are eight chains, each on one clock and one edge order, so no chain
 needs a lockup latch. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 The reset synchronizers are the only flops outside the chains. The lengths
-below are those of run 16's routed database (``make scan-check``). The chains
+below are those of run 19's routed database (``make scan-check``). The chains
 follow the cells and change with each synthesis.
 
 =====  ============  ===================================================  =====  =============
@@ -425,7 +426,7 @@ odd length returns its bits inverted. To shift at 100 MHz:
 Note that the falling-edge head of chains 6 and 7 takes ``scan_in[6]`` and
 ``scan_in[7]`` at 5 ns, only 1 ns after the end of their 4.0 ns budget. That
 path is the worst of the shift mode, at 0.563 ns of setup slack at SS
-(run 16). The shift simulation of run 16's routed netlist shifted all eight
+(run 19). The shift simulation of run 19's routed netlist shifted all eight
 chains in this way, with ``scan_en`` held at 1 and all clocks from one source,
 and found no mismatch and no unknown bit. The block has no capture mode of its
 own. A capture cycle with ``scan_en`` at 0 is timed only by the functional
@@ -454,9 +455,9 @@ Hand-off views
 ==============
 
 ``make views`` writes the views of the final database into
-``build/prach_combiner/views/``. Those of release 1.0 were built from run 16's
-routed database, the one that the pin tables describe, and each was read back
-into the tool that consumes it.
+``build/prach_combiner/views/``. Those of run 19 were built from its routed
+database, the one that the pin tables describe, and each was read back into
+the tool that consumes it.
 
 .. list-table::
    :header-rows: 1
@@ -506,32 +507,38 @@ before you sign off the top.
 Open items
 ==========
 
-Run 16's sign-off read SIGNOFF PASS: 28 checks passed and 6 had nothing to
+Run 19's sign-off read SIGNOFF PASS: 27 checks passed and 7 had nothing to
 judge (antennas among them). Setup and hold are met at every corner in both
-modes, with 12.7 ps of setup at SS and 4.5 ps of hold at FF in the functional
-mode. Of the project's scripts in ``make signoff``, only the clock report
-failed:
+modes, with 18.6 ps of setup at SS and 1.9 ps of hold at FF in the functional
+mode. Every project script in ``make signoff`` passed as well. The pairwise
+``core_clk`` skew, which run 16 missed at 88.0 ps, is no longer open, because
+three clock gates (that of the output stage and those of bank units 4 and 5)
+are now driven from one tree level higher:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 48 30
 
    * - Item
-     - Measured (run 16)
+     - Measured (run 19)
      - Target
    * - ``core_clk`` skew at SS, pairs with CRPR
-     - 88.0 ps, ``u_output.fifo_q[10][33]`` late at 320.6 ps against
-       ``stream1_data[14]`` early at 232.7 ps (``make clock-report-final``).
-       At FF it is 65.8 ps, and the global spread is 54.9 ps at SS.
+     - 74.5 ps, the SRAM clock pin of bank unit 5 late at 316.4 ps against
+       its ``sum_q[56]`` early at 241.8 ps (``make clock-report-final``)
+     - 80 ps
+   * - ``core_clk`` skew at FF, pairs with CRPR
+     - 58.1 ps, within bank unit 4
+     - 80 ps
+   * - ``core_clk`` global spread of late arrivals
+     - 58.1 ps at SS and 47.1 ps at FF
      - 80 ps
 
-The late clock is that of an output stage register on the stage's gated
-clock, and the early one that of a register on the ungated tree. The gated
-branch of the output stage carries the latest ``core_clk`` arrival of the
-block at SS and at FF. If your top times the block flat, expect its
-``core_clk`` sinks to spread by up to the figures above.
+The latest ``core_clk`` arrival of the block lies in bank unit 4 at SS and at
+FF, and the earliest is a register of the output stage's FIFO. If your top
+times the block flat, expect its ``core_clk`` sinks to spread by up to the
+figures above.
 
-These were not measured or not checked on run 16's database:
+These were not measured or not checked on run 19's database:
 
 * DRC beyond the 72 of 357 windows that sign-off draws,
 * LVS at device level, because ASAP7 has no LVS deck here and sign-off traces

@@ -1,16 +1,16 @@
 name,figure,value
 prach_combiner,bench_cycles_per_repetition,475.3
 prach_combiner,bench_cycles_per_repetition_single,477.2
-prach_combiner,cell_area_um2,11904.9
+prach_combiner,cell_area_um2,11905.6
 prach_combiner,core_area_um2,32989.4
 prach_combiner,die_area_um2,33785.5
 prach_combiner,excepted_endpoints,920
 prach_combiner,exceptions,34
-prach_combiner,hold_slack_ns,0.004467
+prach_combiner,hold_slack_ns,0.001918
 prach_combiner,max_delays_ns,13.9042
 prach_combiner,period_ns,0.9042
-prach_combiner,power_mw,100.199
-prach_combiner,setup_slack_ns,0.012736
+prach_combiner,power_mw,100.196
+prach_combiner,setup_slack_ns,0.018596
 prach_combiner,synth_cells,82877
 prach_combiner,timed_endpoints,47770
-prach_combiner,wire_length_um,590974
+prach_combiner,wire_length_um,590805

@@ -9,9 +9,9 @@ drained onto a 64-bit AXI4-Stream master and cleared behind the drain. A
 528-bit downlink bus passes through on its own clock. The block is flat in
 ASAP7 with `core_clk` at 1105.92 MHz.
 
-![Routed design, cells coloured by unit](runs/images/r16_final.png)
+![Routed design, cells coloured by unit](runs/images/r19_final.png)
 
-The picture is the final layout of run 16 (`runs/r16_eco_rounds.rst`), drawn
+The picture is the final layout of run 19 (`runs/r19_gate_balance.rst`), drawn
 by `scripts/layout_picture.py` with a legend of the unit colours: SRAMs in
 dark grey, bank units in the channels between the facing macro pairs,
 pass-through stages in the west and east strips, the output stage in the
@@ -20,20 +20,20 @@ edge. Cells whose names do not show their unit are grey.
 
 ## Status
 
-The design is not signed off against the whole specification. The layout of
-run 16 passes `signoff`: a `make signoff` at commit d11e16c gave SIGNOFF
-PASS, 28 checks passed in both modes (`func` and `shift`) at SS, TT and FF,
-with `signoff/pending` empty at that commit. One
-target of the specification that `signoff` does not judge is missed: the
-project's clock report reads 88.0 ps of pairwise `core_clk` skew with CRPR at
-SS against 80 ps. So the hand-off is not closed, and release 1.0 goes out
-with that item open. Every other project script passes on the same database.
+The design is signed off. A `make signoff` of commit 532b131 (run 19) gave
+SIGNOFF PASS, with 27 checks passed in both modes (`func` and `shift`) at SS,
+TT and FF, and every project script passed on the same database, so the
+target exited with 0. `signoff run --release` on that build, from a clone
+beside the locked limits, gave SIGNOFF PASS with 29 checks, the lock and the
+record included. `signoff/pending` is empty.
 
-Run 16 took its stages up to detailed route from run 15, a `make signoff` of
-commit 1ba8234 in a fresh clone from an empty build folder, because their
-inputs are equal in content at both commits. Run 15 failed only FF hold, by
-2.0 ps on one endpoint that its single ECO round had moved. The ECO now runs
-in rounds, and run 16's second round met it (`runs/r16_eco_rounds.rst`).
+Run 19 took its stages up to placement from run 18, a `make signoff` of
+commit cd2cd67 in a fresh clone from an empty build folder, because their
+inputs are equal in content at both commits. Run 18 passed signoff but missed
+the pairwise `core_clk` skew at 81.9 ps. The clock tree stage now drives three
+clock gates (the output stage's and those of banks 4 and 5) from one tree
+level higher, which took the skew to 74.5 ps (`runs/r18_output_gate.rst`,
+`runs/r19_gate_balance.rst`).
 
 The RTL changed after the freeze at 7de6871, for a written reason: the
 one-section goal failed at 847.8 cycles a repetition (run 11), because an
@@ -42,13 +42,14 @@ occasions now drain on both streams, two subcarriers a cycle, with the fixes
 of a second design review (D1 to D6 in `doc/design_review.rst`). The new RTL
 freeze is declared at commit 848fe42.
 
-Release 1.0 is commit d11e16c, tagged `v1.0`: the commit of run 16, whose
-`make signoff`, `make views` and `signoff run --release` ran in a fresh clone
-at that commit, with run 15's checkpoints up to detailed route. Its record
-is `runs/r17_release.rst`. The README's figures come from run 16 unless a row
-names another run, and were written at the commit that adds that record.
+Release 1.1, tagged `v1.1`, is the commit that adds its record. Its RTL,
+constraints and flow equal in content those of commit 532b131, whose `make
+signoff` (run 19), `make views` and `signoff run --release` ran on one build
+folder. Its record is `runs/release_1_1.rst`. Release 1.0 (d11e16c, run 16)
+had the pairwise skew open at 88.0 ps. The README's figures come from run 19
+unless a row names another run.
 
-| Target (specification) | Measured (run 16 unless named) | Source | State |
+| Target (specification) | Measured (run 19 unless named) | Source | State |
 | --- | --- | --- | --- |
 | Sustained rate, 480 cycles per repetition | 475.3 | signoff bench | met |
 | One-section occasions, 480 cycles per repetition | 477.2 (847.8 on 7de6871) | signoff bench, steady state over 20 occasions a lane | met |
@@ -59,34 +60,34 @@ names another run, and were written at the commit that adds that record.
 | Outline, 32,000 to 34,000 um2 | 33,786 um2 (161.46 x 209.25 um) | signoff size | met |
 | Utilization 52% | 53.6% routed | signoff, `scripts/check_floorplan.tcl` | the die is capped at the outline goal; within 52 +/- 2 |
 | Aspect 1.3 tall to 1 wide | 1.300 | floorplan check | met |
-| Setup, `func` at SS / TT / FF | +12.7 / +107.7 / +112.7 ps | signoff slack | met |
-| Hold, `func` at SS / TT / FF | +19.1 / +11.0 / +4.5 ps | signoff slack | met |
-| `shift` mode, setup at SS / hold at FF | +563.0 / +4.5 ps | signoff slack | met |
+| Setup, `func` at SS / TT / FF | +18.6 / +107.3 / +112.3 ps | signoff slack | met |
+| Hold, `func` at SS / TT / FF | +16.3 / +8.7 / +1.9 ps | signoff slack | met, 1.9 ps of margin at FF |
+| `shift` mode, setup at SS / hold at FF | +563.2 / +1.9 ps | signoff slack | met |
 | Slew and capacitance within Liberty's limits | 0 pins | signoff electrical | met |
-| `core_clk` skew 80 ps, pairs with CRPR | 88.0 ps at SS, 65.8 ps at FF | `scripts/clock_report.tcl` | **missed at SS** (signoff's own skew figure: 53.2 ps) |
-| `core_clk` global spread, no derate | 54.9 ps at SS, 44.3 ps at FF | same | met |
-| `core_clk` insertion 350 ps | 320.6 ps at SS | same | met |
-| Lane insertion 120 ps, arrival spread 20 ps, data spread 30 ps | 65.6 / 62.3, 5.6 / 3.5, 4.7 / 5.8 ps at SS (A / B) | same | met |
-| Lane window, every bit at SS and FF | worst setup 103.5 ps, hold 90.0 ps | `make lane-report` | met |
-| SLVT at most 35% of cells | 2.7% | floorplan check | met |
+| `core_clk` skew 80 ps, pairs with CRPR | 74.5 ps at SS, 58.1 ps at FF (88.0 at SS in run 16) | `scripts/clock_report.tcl` | met (signoff's own skew figure: 55.5 ps) |
+| `core_clk` global spread, no derate | 58.1 ps at SS, 47.1 ps at FF | same | met |
+| `core_clk` insertion 350 ps | 317.0 ps at SS | same | met |
+| Lane insertion 120 ps, arrival spread 20 ps, data spread 30 ps | 66.5 / 61.5, 5.6 / 3.5, 4.4 / 5.7 ps at SS (A / B) | same | met |
+| Lane window, every bit at SS and FF | worst setup 103.0 ps, hold 89.3 ps | `make lane-report` | met |
+| SLVT at most 35% of cells | 2.9% | floorplan check | met |
 | Routing on M1 to M7 | signals on M2 to M7 | signoff routing, floorplan check | met |
 | Static IR drop 3% per rail | 0.93% (6.5 mV) | signoff ir | met |
 | DRC and LVS | pass (DRC on 72 of 357 windows) | signoff drc, lvs | met |
 | Scan shift through eight chains | pass on the routed netlist, 0 mismatches | `make scan-sim` | met |
 | Four-state reset simulation | pass on the RTL and the routed netlist | `make reset-sim`, `make reset-sim-netlist` | met |
-| Hand-off views | 13 views, each read back into its tool | `make views` on run 16's database | met; `make views-bad` last ran on run 11's database |
-| Release bars | SIGNOFF PASS, 29 checks passed (record included) | `signoff run --release` on run 16's build | met |
+| Hand-off views | 13 views, each read back into its tool; 12 bad inputs rejected | `make views`, `make views-bad` on run 19's database | met |
+| Release bars | SIGNOFF PASS, 29 checks passed (lock and record included) | `signoff run --release` on run 19's build | met |
 
 Figures that rest on the SRAM's typical-only timing view or its power
-estimate are estimates. Open: the pairwise
-`core_clk` skew (row `core_clk_pair_skew` of `signoff/pending`). Its worst
-pair is an output-stage FIFO flop behind `u_output.u_clock_gate`, which the
-tree builder drives from a leaf buffer of the main tree, against an ungated
-flop. Of three attempts judged at the clock tree on run 15's placement, driving
-only that gate from one level higher in the main tree took its flops about
-50 ps earlier; it still needs a routed, extracted run (`runs/r16_eco_rounds.rst`). Not checked: DRC outside signoff's
-windows, LVS at device level (no deck), antennas (no rules in the kit), the
-credit round trip on the layout, and the Liberty views against a flat run.
+estimate are estimates. Thin margins: FF hold is +1.9 ps (two registers of
+the radio unit table), the pairwise skew has 5.5 ps at SS, and the grouped
+one-section rate 0.1 cycle. The three moved clock gates are named in
+`flow/cts.tcl`, and the stage stops with an error if the tree builder no
+longer drives them from a buffer, so a change of the RTL or the floorplan
+needs the gates measured again (`make gate-report`). Not checked: DRC outside
+signoff's windows, LVS at device level (no deck), antennas (no rules in the
+kit), the credit round trip on the layout, and the Liberty views against a
+flat run.
 
 ## Using the repository
 
@@ -103,8 +104,8 @@ through global placement, then `signoff run --early`, the floorplan check
 (`scripts/check_floorplan.tcl`) and the scan check (`scripts/check_scan.tcl`)
 on the global placement.
 
-The whole sign-off, which took 2 h 31 min on 8 threads from an empty build
-folder in run 15 (the ECO's second round of run 16 adds about 20 minutes):
+The whole sign-off, which took 1 h 52 min on 8 threads from an empty build
+folder in run 18:
 
     make signoff NUM_CORES=8
 
@@ -122,7 +123,8 @@ Other targets: `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`,
 from placement parasitics), `make lane-report` (setup and hold of every lane
 bit at SS and FF, one corner a session, on the extracted parasitics),
 `make views` (the hand-off views, each read back into its tool) with
-`make views-bad`, `make clock-report-bad`, `make pin-table` for the
+`make views-bad`, `make clock-report-bad`, `make gate-report` (each clock
+gate's mean register arrival against the ungated registers at SS), `make pin-table` for the
 tables of the integration notes, and `make worst-paths` (the worst three
 paths of each mode, corner and check from signoff's timing reports) with
 `make worst-paths-bad`.
