@@ -26,6 +26,7 @@ Run  RTL         Stage reached       SS WNS (ps)  SS TNS (ps)  FF hold     Overf
 16   848fe42     sign-off (10)       +12.7        0            +4.5        0         0      17,685      r16_eco_rounds.rst
 18   848fe42     sign-off (11)       +24.8        0            +5.2        0         0      17,683      r18_output_gate.rst
 19   848fe42     sign-off (12)       +18.6        0            +1.9        0         0      17,686      r19_gate_balance.rst
+20   848fe42     sign-off (13)       +18.6        0            +1.9        0         0      17,686      r20_clean_run.rst
 ===  ==========  ==================  ===========  ===========  ==========  ========  =====  ==========  ============================
 
 (1) The scan inputs of the two lane chains against the rising lane edge. The
@@ -81,3 +82,6 @@ delay buffer higher as well. The stages up to placement were taken from run
 18, since their inputs are equal in content at both commits. Times are
 signoff's, whose verdict was SIGNOFF PASS, and every project script passed
 (pairwise skew 74.5 ps at SS).
+
+(13) A clean ``make signoff`` at commit 65c02a6 from an empty build folder.
+It reproduced run 19: the same DEF, routed netlist and signoff figures.

@@ -27,6 +27,11 @@ target exited with 0. `signoff run --release` on that build, from a clone
 beside the locked limits, gave SIGNOFF PASS with 29 checks, the lock and the
 record included. `signoff/pending` is empty.
 
+A clean `make signoff` from an empty build folder at commit 65c02a6 (run 20),
+whose RTL, constraints and flow equal 532b131's in content, reproduced run 19:
+the same DEF, routed netlist and signoff figures, SIGNOFF PASS with 28 checks
+(the lock included), and every project script passing (`runs/r20_clean_run.rst`).
+
 Run 19 took its stages up to placement from run 18, a `make signoff` of
 commit cd2cd67 in a fresh clone from an empty build folder, because their
 inputs are equal in content at both commits. Run 18 passed signoff but missed
@@ -47,7 +52,7 @@ constraints and flow equal in content those of commit 532b131, whose `make
 signoff` (run 19), `make views` and `signoff run --release` ran on one build
 folder. Its record is `runs/release_1_1.rst`. Release 1.0 (d11e16c, run 16)
 had the pairwise skew open at 88.0 ps. The README's figures come from run 19
-unless a row names another run.
+(equal in run 20) unless a row names another run.
 
 | Target (specification) | Measured (run 19 unless named) | Source | State |
 | --- | --- | --- | --- |
@@ -104,8 +109,8 @@ through global placement, then `signoff run --early`, the floorplan check
 (`scripts/check_floorplan.tcl`) and the scan check (`scripts/check_scan.tcl`)
 on the global placement.
 
-The whole sign-off, which took 1 h 52 min on 8 threads from an empty build
-folder in run 18:
+The whole sign-off, which took 1 h 51 min on 8 threads from an empty build
+folder in run 20:
 
     make signoff NUM_CORES=8
 
