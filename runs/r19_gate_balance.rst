@@ -28,17 +28,17 @@ is then left without a load and removed::
 ``make gate-report`` on the final extracted layout, as offsets of each gate's
 mean register arrival from the ungated mean at SS:
 
-==================  ============  ============
-Gate                Run 18 (ps)   Run 19 (ps)
-==================  ============  ============
-ungated mean        278.1         280.3
-rotate pipe 0 / 1   -0.6 / -6.9   +0.6 / -8.8
-banks 0 and 1       +6.4 / +5.0   +7.1 / +6.9
-banks 2 and 3       +1.4 / -1.5   -0.9 / -3.6
-banks 4 and 5       +23.9 / +24.0 +4.2 / +2.8
-banks 6 and 7       -3.4 / -5.5   -6.0 / -7.4
-output stage        -12.8         -15.2
-==================  ============  ============
+==================  =============  ============
+Gate                Run 18 (ps)    Run 19 (ps)
+==================  =============  ============
+ungated mean        278.1          280.3
+rotate pipe 0 / 1   -0.6 / -6.9    +0.6 / -8.8
+banks 0 and 1       +6.4 / +5.0    +7.1 / +6.9
+banks 2 and 3       +1.4 / -1.5    -0.9 / -3.6
+banks 4 and 5       +23.9 / +24.0  +4.2 / +2.8
+banks 6 and 7       -3.4 / -5.5    -6.0 / -7.4
+output stage        -12.8          -15.2
+==================  =============  ============
 
 Stages
 ------
