@@ -100,7 +100,7 @@ floorplan check, routed                53.6% (target 53.6 +/- 2), aspect 1.300, 
 clock report, ``core_clk`` skew        74.5 ps at SS, 58.1 ps at FF (target 80)               pass
 clock report, global spread            58.1 ps at SS, 47.1 ps at FF (target 80)               pass
 clock report, ``core_clk`` insertion   317.0 ps at SS (target 350)                            pass
-clock report, lanes A / B at SS        insertion 66.5 / 61.5 ps, arrival spread 5.6 / 3.5    pass
+clock report, lanes A / B at SS        insertion 66.5 / 61.5 ps, arrival spread 5.6 / 3.5     pass
                                        ps, data spread 4.4 / 5.7 ps (targets 120, 20, 30)
 =====================================  =====================================================  ======
 
