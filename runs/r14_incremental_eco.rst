@@ -16,18 +16,18 @@ wire meets a pin on a window edge away from its access point (74 nets on run
 reroute stays as a fallback after a DRT-1231 stop, or with
 ``ECO_FULL_REROUTE=1``.
 
-=========================  ===========================  ===================
+=========================  ============================  ====================
 Figure                     Run 10 (whole-block reroute)  Run 14 (incremental)
-=========================  ===========================  ===================
-stage time                 80 min                       47.5 min
-detailed route             65 min, 8 iterations         29.7 min, 5 iterations
-nets rerouted              83,431                       1,932
-router violations          0                            0
-SS setup WNS               +6.1 ps                      +7.4 ps
-SS hold WNS                +20.2 ps                     +21.2 ps
-FF hold WNS                +4.5 ps                      +5.3 ps
-slew pins over, SS / FF    0 / 0                        0 / 0
-=========================  ===========================  ===================
+=========================  ============================  ====================
+stage time                 80 min                        47.5 min
+detailed route             65 min, 8 iterations          29.7 min, 5 iterations
+nets rerouted              83,431                        1,932
+router violations          0                             0
+SS setup WNS               +6.1 ps                       +7.4 ps
+SS hold WNS                +20.2 ps                      +21.2 ps
+FF hold WNS                +4.5 ps                       +5.3 ps
+slew pins over, SS / FF    0 / 0                         0 / 0
+=========================  ============================  ====================
 
 The figures of both columns come from each ECO's own extraction. Fill,
 sign-off and antenna checks were not run on this database, and the fallback

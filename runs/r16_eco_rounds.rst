@@ -76,8 +76,8 @@ floorplan check, routed                53.6% (target 53.6 +/- 2), aspect 1.300, 
 clock report, ``core_clk`` skew        88.0 ps at SS, 65.8 ps at FF (target 80)               fail
 clock report, global spread            54.9 ps at SS, 44.3 ps at FF (target 80)               pass
 clock report, ``core_clk`` insertion   320.6 ps at SS (target 350)                            pass
-clock report, lanes A / B at SS        insertion 65.6 / 62.3 ps, arrival spread 5.6 / 3.5,   pass
-                                       data spread 4.7 / 5.8 ps (targets 120, 20, 30)
+clock report, lanes A / B at SS        insertion 65.6 / 62.3 ps, arrival spread 5.6 / 3.5     pass
+                                       ps, data spread 4.7 / 5.8 ps (targets 120, 20, 30)
 =====================================  =====================================================  ======
 
 ``make signoff`` therefore ended with an error, after every script had run.
