@@ -158,3 +158,49 @@ D6    An ungrouped packet has 105 rows, so it ends with a   low       The merge 
       beats 4 to 7 before its beats 0 to 3.
 ====  ====================================================  ========  ==================================================  ==============================  ========================================
 
+
+Output rounding of release 1.2
+==============================
+
+This is the review of the release 1.2 output rounding change, done from the
+requirements and the changed specification before the RTL was patched, and
+its findings are E1 to E4. The saturating 32-bit pre-add, the worked example,
+the ties, both ends of saturation and the shift hand-over between packets on
+both streams held when worked through with concrete cases.
+
+====  ====================================================  ========  ==================================================  ==============================  ========================================
+No.   Failing case                                          Severity  Fix, or reason for none                             Test or run                     Outcome
+====  ====================================================  ========  ==================================================  ==============================  ========================================
+E1    At a shift of 1, with sums of random parity, the      medium    Give the mean offset as -(1 - 2^-shift) / 2 LSB     Model test of the mean output   open
+      floor of release 1.1 leaves a mean offset of -1/4               for the floor and +2^-(shift+1) LSB for half up     error over uniformly
+      LSB, not about -1/2, and the half-up rounding of                (+1/4 at shift 1, +1/8 at shift 2, at most 1/16     distributed sums at shifts 1
+      release 1.2 leaves +1/4, since every odd sum rounds             from shift 3), and state that release 1.2 leaves    to 4 against the stated
+      up. At shift 1 the offset that the change is meant              it. If the DU needs no offset at shifts 1 and 2,    figures
+      to remove keeps its size and only changes sign. At              round half to even has to be asked for instead.
+      shift 2 the figures are -3/8 and +1/8. Arithmetic
+      gives -1/2 for any shift above 0 and does not
+      mention the residual.
+E2    Output stage adds the rounding constant 2^(shift-1)   low       State that the constant is 0 for a shift of 0 and   Bench occasions at shift 0      open
+      to each drain word, but defines it neither for a                2^(shift-1) for a shift of 1 to 15, and that I and  with unsaturated sums of both
+      shift of 0 nor per half. A constant formed as 1 <<              Q each get it in a 32-bit addition of their own     signs, and at shift 1 with
+      (shift - 1) in 4 bits is 2^15 at shift 0, so a sum              that saturates at 2^31 - 1.                         ties of both signs in I and Q,
+      of I = -100 is sent as 32668 instead of -100. One                                                                   grouped and ungrouped
+      addition to the 64-bit word (I in [31:0], Q in
+      [63:32]) leaves Q without its constant: at shift 1
+      the sums (4, 1) are sent as (2, 0) instead of
+      (2, 1).
+E3    The occasion configuration fields in *prach_combiner  low       Describe the field as the output shift and leave    The bench cases of E2 and the   open
+      interface* still describe the shift as a right shift            its rounding to AXI4-Stream packets.                worked example's word
+      of each sum before saturation to 16 bits, which is                                                                  0x1E7D083E
+      the floor of release 1.1. Read from that table, the
+      worked example's sum of 8439 at shift 2 gives I =
+      2109, where release 1.2 sends 2110.
+E4    The plan and the interface give the formulas of       low       State that the frozen RTL, its database and the     Bench expectation selected by   open
+      releases 1.1 and 1.2 side by side, but neither says             views of v1.1 are release 1.1, that the ECO's       release: 1.1 in the frozen
+      which RTL, database and views carry which release,              patched RTL, database and views are release 1.2,    sign-off configuration, 1.2 in
+      and no port or register tells them apart. A bench               and which of the two the hand-off carries.          the ECO's, each with the
+      with the release 1.2 formula fails on the frozen RTL                                                                worked example's word
+      (the worked example's word reads 0x1E7D083D where
+      0x1E7D083E is expected), and one with the release
+      1.1 formula fails on the ECO's netlist.
+====  ====================================================  ========  ==================================================  ==============================  ========================================

@@ -121,8 +121,8 @@ occasion  1     [9:0]    expected  0      contributions that complete the occasi
                                           1023. A value of 0 writes the entry unarmed.
 occasion  2     [15:0]   deadline  0      64-cycle ticks from the open until the occasion is
                                           late
-occasion  3     [3:0]    shift     0      right shift of each sum before saturation to 16
-                                          bits
+occasion  3     [3:0]    shift     0      output shift of each sum, rounded and saturated
+                                          to 16 bits as in AXI4-Stream packets
 occasion  3     [4]      grouped   0      1 holds the two RU groups in the two slots
 occasion  none  none     armed     0      set by a write with a non-zero expected count,
                                           cleared by a write with expected 0 and when the
@@ -139,7 +139,10 @@ AXI4-Stream packets
 
 Each drain sends one packet. Packets leave in the order in which their drains
 start. A subcarrier half is 32 bits, with I in bits [15:0] and Q in bits
-[31:16], each o = sat_16(sum >>> shift) with the occasion's shift.
+[31:16], each computed with the occasion's shift. Release 1.1 sends
+o = sat_16(sum >>> shift). Release 1.2 rounds half up: o =
+sat_16((sum + 2^(shift-1)) >>> shift) for a shift of 1 to 15, with the sum
+taken exactly in 33 bits, and o = sat_16(sum) for a shift of 0.
 
 ====================  ======  ==================================  ==================================  ============
 Packet                Beats   ``tdata[31:0]`` of beat j           ``tdata[63:32]`` of beat j          ``tkeep``

@@ -190,11 +190,34 @@ a non-negative value, and >>> is an arithmetic shift (floor).
                    yQ = sat_16((xQ*cos - xI*sin + 2^14) >>> 15)
    gain            z = (y * g + 128) >>> 8          g: unsigned 16 bits, 0x0100 = unity
    accumulate      sum' = sat_32(sum + sext(z))     a cleared word is 0
-   output          o = sat_16(sum >>> shift)        shift 0..15 from the occasion
+   output (1.1)    o = sat_16(sum >>> shift)                    shift 0..15 from the occasion
+   output (1.2)    o = sat_16((sum + 2^(shift-1)) >>> shift)    shift 1..15
+                   o = sat_16(sum)                              shift 0
 
 The rotation is by e^(-j theta), with theta = 2 pi idx / 1024. The products are
 exact 32-bit signed values and their sum is exact in 33 bits. The gain result
 fits in 24 bits signed for every input and needs no saturation.
+
+Release 1.1 takes the floor of the shifted sum. Over sums of random low bits
+this leaves every output with a mean offset of -(1 - 2^-shift) / 2 LSB, which
+is -1/4 LSB at a shift of 1 and approaches -1/2 LSB at larger shifts. The
+offset is equal on all 839 subcarriers of a packet, so after the DU's IDFT it
+lands in the zero-lag bin of the power delay profile, and the DU's
+non-coherent combination of the two groups adds it up. Release 1.2 therefore
+rounds the output half up, as the rotation and gain steps already do. Its
+mean offset is +2^-(shift+1) LSB, from the ties that round up: +1/4 LSB at a
+shift of 1, +1/8 at 2, and 1/16 or less from 3. Round half to even would
+remove that residual too, but it is not the rule of release 1.2. The sum and
+the rounding constant are added exactly in 33 bits, so a sum near +2^31
+rounds and then saturates to 32767. Ties round towards plus infinity for both
+signs: with a shift of 2, a sum of 6 gives 2 and a sum of -6 gives -1. Ports,
+packet formats, rates and drain times are the same in both releases.
+
+Release 1.1 is the frozen RTL in ``rtl/``, the database that ``make signoff``
+builds from it and the views written from that database. Release 1.2 is the
+RTL that the patches in ``eco/`` make from it, the database that the ECO
+builds on release 1.1's routed layout, and the views written from that.
+Hand-off carries release 1.2.
 
 The sine and cosine come from a quarter-wave table of 257 entries,
 Qt[j] = round(32767 sin(2 pi j / 1024)) for j = 0 to 256, rounded half away
@@ -233,9 +256,10 @@ y = (yI, yQ)                           (1359, -1031)             (6400, 32767)
 z = (zI, zQ)                           (2039, -1546)             (6400, 32767)
 =====================================  ========================  ========================
 
-The sum of subcarrier 3 is (8439, 31221). With a shift of 2 the output is
-I = 2109 and Q = 7805. It is sent as 0x1E7D083D in ``m_axis_tdata[63:32]`` of
-the packet's second beat. The reference model in ``model/`` gives the same z
+The sum of subcarrier 3 is (8439, 31221). With a shift of 2, release 1.1
+gives I = 2109 and Q = 7805, sent as 0x1E7D083D in ``m_axis_tdata[63:32]`` of
+the packet's second beat. Release 1.2 rounds 8439 / 4 = 2109.75 up to
+I = 2110 and 31221 / 4 = 7805.25 down to Q = 7805, sent as 0x1E7D083E. The reference model in ``model/`` gives the same z
 values for both contributions.
 
 Banks and schedule
@@ -439,6 +463,19 @@ Output stage
 
 Each word is shifted and saturated as it arrives, with the shift of its
 packet, and each beat carries the ``m_axis_tuser`` value of its packet.
+
+In release 1.2 the rounding constant is added one stage earlier, as each
+drain word is taken into the accumulator's stream register, so that the output
+stage's shifter, saturation and FIFO paths stay as in release 1.1. The
+constant is 0 at a shift of 0 and 2^(shift-1) at a shift of 1 to 15. I and Q
+each get it in a 32-bit addition of their own, which saturates at 2^31 - 1. This gives the same output as the exact
+33-bit sum, because every sum of 2^31 - 2^(shift-1) or more saturates to
+32767 after a shift of 15 or less. The stream register takes the shift from
+the output stage's packet register, which is loaded when a drain with output
+starts. A drain starts only while ``drain_busy`` is low, which it is not
+until both stream registers are empty, so every word of a packet is rounded
+and shifted with that packet's shift. Latency and drain time are the same as
+in release 1.1.
 
 In an ungrouped drain each stream pairs the words of its own row into beats
 (banks 0 and 1, 2 and 3, 4 and 5, 6 and 7), with the even subcarrier in
