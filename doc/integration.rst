@@ -282,7 +282,36 @@ sending non-idle pairs within the same 8 ns.
 The bench models the engine at exactly 8 ns, and with it the sustained
 workload ran at 475.3 core cycles a repetition against the specification's 480
 (sign-off bench, run 19). The block's 5.9 ns is a budget of whole cycles and
-the credit output delay. It has not been measured on the layout.
+the credit output delay. On the routed database of run 19 (release 1.1),
+``make credit-trip`` measures the share at SS as 5.05 ns on both lanes, 0.85 ns
+inside the budget:
+
+==================================================================  ==========  ==========
+Step (SS, run 19)                                                   Lane A      Lane B
+==================================================================  ==========  ==========
+lane clock insertion at the falling capture flops                   64.3 ps     59.7 ps
+to the FIFO write at the next rising edge                           1,000.0 ps  1,000.0 ps
+write pointer to the synchronizer's first stage, with clock skew    153.5 ps    156.8 ps
+worst phase at the first stage (one core cycle and its setup)       931.5 ps    935.5 ps
+second synchronizer stage and parser read (2 core cycles)           1,808.4 ps  1,808.4 ps
+second word of a sample pair before its pop (1 core cycle)          904.2 ps    904.2 ps
+credit register to the pin, with ``core_clk`` insertion             437.0 ps    418.8 ps
+less ``core_clk`` insertion at the first stage                      -250.9 ps   -232.8 ps
+total                                                               5,048.0 ps  5,050.6 ps
+==================================================================  ==========  ==========
+
+The time counts from the falling edge of the pair's last word at the pins to
+the credit pulse at the pin, with the timing of sign-off (5% OCV, the SDC's
+``BUFx4`` driver on every input). The script finds the synchronizer stages in
+the netlist and counts each register hop as a whole period of its clock, as
+the budget does. It finds four core cycles in the path, where the budget
+counts five, because the credit register loads at the end of the cycle in
+which the parser pops the pair. A sample pair pops with its second word, one cycle after its first,
+and a header or configuration pair pops one cycle earlier. Stalls of the
+parser (table reads, tracker grants, the clear guard) are not part of the
+figure. One more synchronizer stage would take the share to 5.95 ns, over the
+budget, and ``make credit-trip-bad`` shows the check failing on such a
+database.
 
 Port budgets
 ============
@@ -474,7 +503,7 @@ the tool that consumes it.
    * - ``prach_combiner_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - Timing models of the functional mode, one per corner, each written in a timer session of its own from that
        corner's SPEF. They are written without the SDC's driving cell and input load, so that the top adds its own.
-       They keep the 5% OCV derate and the SRAM's 10% derate, so do not derate the model instance again.
+       They do not carry the whole 5% OCV derate and are optimistic (see `Liberty views against flat timing`_).
    * - ``prach_combiner.v``
      - The block's cells as placed, fill, taps and other physical-only cells included, for flat timing with the
        SPEF and for LVS.
@@ -499,10 +528,65 @@ with ``prach_combiner`` as its only top cell, and the lane report must hold
 every row. ``make views-bad`` shows each of these readbacks rejecting a bad
 input.
 
-The Liberty models stand in for the block's timing, and no check compares
-them with a flat run of the block inside your top. Run one flat timing session
-with the routed netlist, its SPEF and the plain SDC of each mode at least once
-before you sign off the top.
+Liberty views against flat timing
+---------------------------------
+
+``make liberty-check`` compares the Liberty views with flat timing of the
+routed database at SS and at FF, in one timer session a corner and side. Both
+sides read that corner's SPEF and the constraints that the views are written
+from (the functional SDC without its port drivers and input loads). The view
+is timed as the only cell of a wrapper with the block's ports, without a
+derate of its own. For every input the check takes the setup and hold that
+the pin needs around its clock edge at the block's pin, and for every output
+the latest arrival after the launching edge into 4 fF. It compares each
+group's worst pin and every pin on its own.
+
+The tolerance is 2 ps. The view's constraints are single values at the same
+ideal input slew as the flat run, and linear interpolation in its load tables
+is off by less than 0.1 ps at 4 fF, so a view that fits the flat run agrees
+with it well inside 2 ps. The driving cell of the clock port, which
+``write_timing_model`` would count into every arc, plays no part, because
+both sides leave it out.
+
+Run 19's views (release 1.1) fail the check. Every group is optimistic, by up
+to 26.3 ps. The table gives the worst pin of each group in ps, the view's
+figure first:
+
+=====================  =======================  ================  ================
+Group                  Check                    SS, view / flat   FF, view / flat
+=====================  =======================  ================  ================
+lane A in              setup, rising edge       17.9 / 20.2       7.1 / 8.4
+lane A in              hold, rising edge        20.5 / 23.0       17.1 / 18.6
+lane A in              setup, falling edge      19.9 / 22.3       8.4 / 9.7
+lane A in              hold, falling edge       33.1 / 35.4       22.4 / 23.9
+lane B in              setup, rising edge       20.3 / 22.6       8.4 / 9.8
+lane B in              hold, rising edge        17.7 / 20.1       14.8 / 16.3
+lane B in              setup, falling edge      22.7 / 25.0       10.4 / 11.7
+lane B in              hold, falling edge       30.3 / 32.5       19.8 / 21.2
+``m_axis_tready``      setup                    152.2 / 178.5     61.9 / 78.2
+``m_axis_tready``      hold                     117.2 / 133.0     95.1 / 105.5
+``m_axis`` outputs     clock to output          438.8 / 448.5     258.0 / 265.4
+credits and ready      clock to output          495.2 / 509.7     294.6 / 303.6
+pass-through in        setup                    42.9 / 59.1       -25.8 / -16.0
+pass-through in        hold                     57.2 / 69.8       71.7 / 80.6
+pass-through out       clock to output          318.6 / 323.0     200.7 / 205.7
+=====================  =======================  ================  ================
+
+The lane groups are 19 pins each, the credits and ready
+(``rxa_credit``, ``rxa_ready``, ``rxb_credit``, ``rxb_ready``) 4, the
+``m_axis`` outputs 82 and each pass-through group 528. The difference at
+single pins reaches 26.3 ps at SS (``m_axis_tready`` setup) and 16.3 ps at FF.
+A flat session at SS with the derates removed agreed with the SS view to
+within 0.001 ps on every input and gave every output 9.8 to 11.9 ps earlier
+than the view. The views therefore leave out the 5% OCV derate, except on the
+clock path of the clock-to-output arcs. Until they carry it, time the block's
+boundary flat, with the routed netlist, its SPEF and the plain SDC of each
+mode, or take the differences above as margin on the view. In any case run
+one flat timing session at least once before you sign off the top.
+
+``make liberty-check-bad`` shortens the falling-edge setup of every lane B pin
+by 50 ps in a copy of the SS view, and passes only if the check fails with that
+group as the worst, 52.3 ps optimistic (run 19).
 
 Open items
 ==========
@@ -543,6 +627,9 @@ These were not measured or not checked on run 19's database:
 * DRC beyond the 72 of 357 windows that sign-off draws,
 * LVS at device level, because ASAP7 has no LVS deck here and sign-off traces
   the metal and vias to the cells' pins,
-* antennas, because the kit has no antenna rules,
-* the credit round trip on the layout (see `Lane credits`_),
-* the fit of the Liberty views against a flat run.
+* antennas, because the kit has no antenna rules.
+
+The Liberty views fail ``make liberty-check`` on run 19's database, because
+they are optimistic by up to 26.3 ps against flat timing (see `Liberty views
+against flat timing`_). The credit round trip is measured (see `Lane
+credits`_).

@@ -75,11 +75,11 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / $core_area}]
 
-# Hold each stage to the utilization that the sizing predicts
+# Hold a placement to the utilization that the sizing predicts
 # The floorplan sizes the core for 52% of the routed design from the
 # synthesized cell area, which it keeps in the database, and a growth factor
 # for each stage, which are read from its script. A routed layout is held to
-# 52%, or to the prediction where the outline goal capped the die.
+# the specification's 52%, and its prediction is printed as a note.
 set stage [expr {[info exists ::env(FLOORPLAN_STAGE)] ? $::env(FLOORPLAN_STAGE) : "placed"}]
 if {$stage ni {global placed routed}} {
   puts "check_floorplan: FAIL, FLOORPLAN_STAGE '$stage' is not global, placed or routed"
@@ -105,7 +105,8 @@ if {$property eq "NULL"} {
 set synthesized [$property getValue]
 set target [expr {100.0 * ($sizing(${stage}_growth) * $synthesized + $macro_area) / $core_area}]
 if {$stage eq "routed"} {
-  set target [expr {max($target, 100.0 * $sizing(utilization))}]
+  puts [format "check_floorplan: note, the sizing predicts %.1f%% for the routed layout" $target]
+  set target [expr {100.0 * $sizing(utilization)}]
 }
 result utilization [expr {abs($utilization - $target) <= 2.0}] \
   [format "%.1f%% of the core, %s (target %.1f +/- 2)" $utilization $stage $target]
