@@ -9,13 +9,15 @@ PYTHON ?= python3
 
 export NUM_CORES
 
-.PHONY: all ci ci-checks ci-flow model bench check-generated early check-floorplan picture lane-report reset-sim reset-sim-netlist reset-sim-bad clock-report-final clock-report-bad gate-report check-final signoff worst-paths worst-paths-bad clean
+.PHONY: all ci ci-checks ci-rounding ci-flow model bench check-generated early check-floorplan picture picture-bad lane-report reset-sim reset-sim-netlist reset-sim-bad clock-report-final clock-report-bad gate-report check-final check-final-bad signoff worst-paths worst-paths-bad clean
 
 all: place
 
 include flow/flow.mk
 include flow/integration.mk
 include flow/views.mk
+include flow/boundary.mk
+include flow/rounding.mk
 
 # model tests
 model:
@@ -41,9 +43,13 @@ check-floorplan: $(BUILD)/4_1_gpl.odb
 	  2>&1 | tee $(BUILD)/logs/check_floorplan.log
 	grep -q '^check_floorplan: PASS' $(BUILD)/logs/check_floorplan.log
 
-# Run the bench checks beside the flow to global placement
+# Run the bench checks of both releases beside the flow to global placement
 ci:
-	$(MAKE) -j2 ci-checks ci-flow
+	$(MAKE) -j3 ci-checks ci-rounding ci-flow
+
+ci-rounding:
+	$(MAKE) rounding-source
+	$(MAKE) rounding-model rounding-generated rounding-reset-sim rounding-bench rounding-bench-bad
 
 ci-checks:
 	$(MAKE) check-generated model reset-sim reset-sim-bad bench
@@ -56,10 +62,16 @@ clean:
 	rm -rf $(BUILD) build/signoff
 
 # layout picture of a checkpoint, cells coloured by unit
+# PICTURE_HIGHLIGHT, a name prefix, draws the cells whose names start with it in lime.
 PICTURE_ODB ?= $(BUILD)/4_place.odb
+PICTURE_HIGHLIGHT ?=
 picture: $(PICTURE_ODB)
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_CELLS=$(BUILD)/reports/cells.txt openroad -no_init -exit scripts/dump_cells.tcl
-	$(PYTHON) scripts/layout_picture.py $(BUILD)/reports/cells.txt $(BUILD)/reports/layout.png
+	$(PYTHON) scripts/layout_picture.py $(BUILD)/reports/cells.txt $(BUILD)/reports/layout.png $(PICTURE_HIGHLIGHT)
+
+# layout picture on a small netlist and on bad cells files, each of which must fail
+picture-bad:
+	PICTURE_WORK=build/picture_bad PYTHON=$(PYTHON) sh tests/picture/bad_inputs.sh
 
 # setup and hold of every lane bit at SS and FF, one corner a session
 # CORNER in LANE_SPEF names each corner's extracted parasitics; an empty
@@ -115,6 +127,32 @@ check-final: $(BUILD)/6_final.odb
 	FLOORPLAN_ODB=$(BUILD)/6_final.odb FLOORPLAN_STAGE=routed openroad -no_init -exit scripts/check_floorplan.tcl \
 	  2>&1 | tee $(BUILD)/logs/check_final.log
 	grep -q '^check_floorplan: PASS' $(BUILD)/logs/check_final.log
+
+# the routed check on a copy of the layout without every fourth logic cell, which must fail on utilization
+define DROP_CELLS_TCL
+read_db $(BUILD)/6_final.odb
+set count 0
+set removed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$$inst getMaster]
+  if {[$$master getType] ne "CORE" || [$$master isSequential] || [incr count] % 4} continue
+  odb::dbInst_destroy $$inst
+  incr removed
+}
+puts "check_final_bad: removed $$removed logic cells"
+write_db build/check_final_bad/dropped.odb
+endef
+export DROP_CELLS_TCL
+
+check-final-bad: $(BUILD)/6_final.odb
+	rm -rf build/check_final_bad
+	mkdir -p build/check_final_bad
+	printf '%s\n' "$$DROP_CELLS_TCL" > build/check_final_bad/drop_cells.tcl
+	openroad -no_init -exit build/check_final_bad/drop_cells.tcl 2>&1 | tee build/check_final_bad/drop_cells.log
+	grep -q '^check_final_bad: removed' build/check_final_bad/drop_cells.log
+	! FLOORPLAN_ODB=build/check_final_bad/dropped.odb FLOORPLAN_STAGE=routed openroad -no_init -exit scripts/check_floorplan.tcl \
+	  2>&1 | tee build/check_final_bad/bad.log
+	grep -q '^check_floorplan: FAIL utilization .*routed (target 52.0 +/- 2)' build/check_final_bad/bad.log
 
 # worst three paths of each mode, corner and check, from signoff's timing reports
 SIGNOFF_OUT ?= build/signoff/prach_combiner

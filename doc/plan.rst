@@ -466,7 +466,11 @@ packet, and each beat carries the ``m_axis_tuser`` value of its packet.
 
 In release 1.2 the rounding constant is added one stage earlier, as each
 drain word is taken into the accumulator's stream register, so that the output
-stage's shifter, saturation and FIFO paths stay as in release 1.1. The
+stage's shifter, saturation and FIFO paths stay as in release 1.1. Each bank's
+own slot register selects the bank's word for that register (slot 4 for
+stream 0, slot 7 for stream 1), in place of a select decoded from the phase
+counter, so that the select is a register output and the addition fits the
+core period behind the multiplexer. The
 constant is 0 at a shift of 0 and 2^(shift-1) at a shift of 1 to 15. I and Q
 each get it in a 32-bit addition of their own, which saturates at 2^31 - 1. This gives the same output as the exact
 33-bit sum, because every sum of 2^31 - 2^(shift-1) or more saturates to

@@ -3,7 +3,8 @@
 set -eu
 
 netlist=${1:-}
-work=build/reset_sim
+design=${RESET_SIM_DESIGN:-design.json}
+work=${RESET_SIM_WORK:-build/reset_sim}
 scenarios="minimum together lanes_late core_late"
 
 fail() {
@@ -12,7 +13,7 @@ fail() {
 }
 
 # Check the tools and the checkout
-test -f design.json || fail "design.json is missing, run from the repository root"
+test -f "$design" || fail "$design is missing, run from the repository root"
 for tool in iverilog vvp python3 patch timeout date; do
   command -v "$tool" > /dev/null || fail "$tool is not on PATH"
 done
@@ -38,15 +39,18 @@ if [ -z "$netlist" ]; then
   mkdir -p "$run/source"
 
   # Copy the RTL of design.json
-  files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-    || fail "design.json not read"
-  test -n "$files" || fail "design.json lists no file"
+  files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+    || fail "$design not read"
+  test -n "$files" || fail "$design lists no file"
+  # Keep each file's path below the folder of the design description
+  root=$(dirname "$design")
   sources=""
   for file in $files; do
     test -f "$file" || fail "$file is missing"
-    mkdir -p "$run/source/$(dirname "$file")"
-    cp "$file" "$run/source/$file"
-    sources="$sources $run/source/$file"
+    name=${file#"$root"/}
+    mkdir -p "$run/source/$(dirname "$name")"
+    cp "$file" "$run/source/$name"
+    sources="$sources $run/source/$name"
   done
 
   # Rewrite the two constructs that Icarus 13 does not parse
@@ -64,7 +68,7 @@ if [ -z "$netlist" ]; then
       || { cat "$run/patch.log"; fail "$patch_file does not apply"; }
   fi
   sources="tests/scan/clock_gate_cells.v sim/fakeram_256x64.sv $sources"
-  echo "reset_sim: RTL of design.json in $run"
+  echo "reset_sim: RTL of $design in $run"
 else
   test -f "$netlist" || fail "$netlist is missing"
   test -z "${RESET_SIM_PATCH:-}" || fail "RESET_SIM_PATCH applies to the RTL only"

@@ -1,0 +1,80 @@
+# Release 1.2's bench on release 1.1's RTL, for make rounding-bench-bad
+# Only design and bench are run, and the arith and vectors runs must fail on the output rounding.
+include = "signoff/prach_combiner.limits.toml"
+design = "build/rounding/bad/design.json"
+patience = 4
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by the placement stage; functional mode holds scan_en low"
+
+# one-section occasions, a phase of the workload run that the run itself does not fail on
+[[goal]]
+figure = "bench_cycles_per_repetition_single"
+max = 480
+
+# Lane FIFO handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rxa_fifo.accept_req", "u_rxb_fifo.accept_req"]
+reason = "the core's accept request, a level held until the lane side answers, enters the lane domain through u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rxa_fifo.live", "u_rxb_fifo.live"]
+reason = "the lane side's live flag, a level that answers the accept request, enters the core domain through u_ack_sync"
+
+# Lane FIFO pointer and words
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rxa_fifo.u_write_sync.data_in", "u_rxb_fifo.u_write_sync.data_in"]
+reason = "Gray-coded write pointer of each lane FIFO, one bit changing per written pair, enters the core domain through u_write_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rxa_fifo.storage", "u_rxb_fifo.storage"]
+reason = "FIFO words, written on the lane edge that advances the write pointer and read only at entries that the pointer shows as full after u_write_sync, so each word is stable for two core cycles before it is read"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["core_reset_n", "u_core_reset.first_stage"]
+modes = ["func"]
+reason = "asynchronous core reset, asserted at once and released through u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rxa_rst_n"]
+to = ["rxa_reset_n", "u_rxa_reset.first_stage"]
+modes = ["func"]
+reason = "asynchronous lane A reset, asserted at once and released through u_rxa_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rxb_rst_n"]
+to = ["rxb_reset_n", "u_rxb_reset.first_stage"]
+modes = ["func"]
+reason = "asynchronous lane B reset, asserted at once and released through u_rxb_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["fab_reset_n", "u_fab_reset.first_stage"]
+modes = ["func"]
+reason = "asynchronous fabric reset, asserted at once and released through u_fab_reset"
