@@ -171,7 +171,7 @@ both streams held when worked through with concrete cases.
 ====  ====================================================  ========  ==================================================  ==============================  ========================================
 No.   Failing case                                          Severity  Fix, or reason for none                             Test or run                     Outcome
 ====  ====================================================  ========  ==================================================  ==============================  ========================================
-E1    At a shift of 1, with sums of random parity, the      medium    Give the mean offset as -(1 - 2^-shift) / 2 LSB     Model test of the mean output   open
+E1    At a shift of 1, with sums of random parity, the      medium    Give the mean offset as -(1 - 2^-shift) / 2 LSB     Model test of the mean output   fixed; see below
       floor of release 1.1 leaves a mean offset of -1/4               for the floor and +2^-(shift+1) LSB for half up     error over uniformly
       LSB, not about -1/2, and the half-up rounding of                (+1/4 at shift 1, +1/8 at shift 2, at most 1/16     distributed sums at shifts 1
       release 1.2 leaves +1/4, since every odd sum rounds             from shift 3), and state that release 1.2 leaves    to 4 against the stated
@@ -180,7 +180,7 @@ E1    At a shift of 1, with sums of random parity, the      medium    Give the m
       shift 2 the figures are -3/8 and +1/8. Arithmetic
       gives -1/2 for any shift above 0 and does not
       mention the residual.
-E2    Output stage adds the rounding constant 2^(shift-1)   low       State that the constant is 0 for a shift of 0 and   Bench occasions at shift 0      open
+E2    Output stage adds the rounding constant 2^(shift-1)   low       State that the constant is 0 for a shift of 0 and   Bench occasions at shift 0      fixed; see below
       to each drain word, but defines it neither for a                2^(shift-1) for a shift of 1 to 15, and that I and  with unsaturated sums of both
       shift of 0 nor per half. A constant formed as 1 <<              Q each get it in a 32-bit addition of their own     signs, and at shift 1 with
       (shift - 1) in 4 bits is 2^15 at shift 0, so a sum              that saturates at 2^31 - 1.                         ties of both signs in I and Q,
@@ -189,13 +189,13 @@ E2    Output stage adds the rounding constant 2^(shift-1)   low       State that
       [63:32]) leaves Q without its constant: at shift 1
       the sums (4, 1) are sent as (2, 0) instead of
       (2, 1).
-E3    The occasion configuration fields in *prach_combiner  low       Describe the field as the output shift and leave    The bench cases of E2 and the   open
+E3    The occasion configuration fields in *prach_combiner  low       Describe the field as the output shift and leave    The bench cases of E2 and the   fixed; see below
       interface* still describe the shift as a right shift            its rounding to AXI4-Stream packets.                worked example's word
       of each sum before saturation to 16 bits, which is                                                                  0x1E7D083E
       the floor of release 1.1. Read from that table, the
       worked example's sum of 8439 at shift 2 gives I =
       2109, where release 1.2 sends 2110.
-E4    The plan and the interface give the formulas of       low       State that the frozen RTL, its database and the     Bench expectation selected by   open
+E4    The plan and the interface give the formulas of       low       State that the frozen RTL, its database and the     Bench expectation selected by   fixed; see below
       releases 1.1 and 1.2 side by side, but neither says             views of v1.1 are release 1.1, that the ECO's       release: 1.1 in the frozen
       which RTL, database and views carry which release,              patched RTL, database and views are release 1.2,    sign-off configuration, 1.2 in
       and no port or register tells them apart. A bench               and which of the two the hand-off carries.          the ECO's, each with the
@@ -204,3 +204,14 @@ E4    The plan and the interface give the formulas of       low       State that
       0x1E7D083E is expected), and one with the release
       1.1 formula fails on the ECO's netlist.
 ====  ====================================================  ========  ==================================================  ==============================  ========================================
+
+Each fix is in the specification. E1's offsets are checked by a model test
+of the mean output error at shifts 1 to 4, which passes on the patched model
+(``make rounding-model``). E2's cases (ties in I and in Q alone, at shifts 0,
+1, 2, 3, 5, 9 and 15, grouped and ungrouped, and rounding into saturation at
+both ends) are in the ``arith`` run of the patched bench, which passes on the
+patched RTL (``make rounding-bench``). E3's field description is in
+*prach_combiner interface*, and the worked example's word 0x1E7D083E is checked
+in ``arith``. For E4, each release's configuration runs its own bench, and
+``make rounding-bench-bad`` shows the ``arith`` and ``vectors`` runs of the
+patched bench failing on release 1.1's RTL.

@@ -21,6 +21,29 @@ passed on the same database, the clock report included, so the pairwise
 figure in this guide comes from run 19 and names it, and the pin tables and
 the views describe its routed database.
 
+Releases
+========
+
+Two releases of the block exist, and they differ only in how the output is
+rounded (*prach_combiner specification*, Arithmetic). Release 1.1 sends
+o = sat_16(sum >>> shift), the floor of the shifted sum. Release 1.2 rounds
+half up, o = sat_16((sum + 2^(shift-1)) >>> shift) for a shift of 1 to 15
+with the sum exact in 33 bits, and o = sat_16(sum) for a shift of 0. Ports,
+pins, timing budgets, packet formats, rates and drain times are the same in
+both. Release 1.2 is a functional ECO on release 1.1's routed layout, so its
+outline, pins, macro places, placement and clock tree are release 1.1's.
+
+=========  ===========================================================  ============================
+Release    Build                                                        Output rule
+=========  ===========================================================  ============================
+1.1        ``make signoff`` from ``rtl/``                               floor
+1.2        ``make signoff-rounding``, the patches in ``eco/rounding``   round half up
+           applied to a copy and the ECO on release 1.1's database
+=========  ===========================================================  ============================
+
+Hand-off carries release 1.2. Its views are written by ``make views
+BUILD=build/rounding/prach_combiner``.
+
 Outline and pins
 ================
 

@@ -197,6 +197,42 @@ foreach cell $eco_cells {
   lappend new_cells $inst
 }
 
+# Drive the new cones from each start net through a buffer of their own
+# A start net keeps its driver and wire, which repair may not touch, so the
+# new loads hang on a buffer beside the driver. The start net then gains one
+# short branch, and repair sizes and buffers the new part alone.
+set isolation {}
+foreach net [lsort -unique [dict values $leaf_nets]] {
+  set loads {}
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {![dict exists $start_cells [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    } elseif {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {![llength $loads]} continue
+  if {$driver eq "NULL"} {
+    error "eco_rounding: start net [$net getName] has no driving cell"
+  }
+  set index [llength $isolation]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] ${prefix}isolation_$index]
+  set output [odb::dbNet_create $block ${prefix}isolation_net_$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend isolation $buffer
+  lappend new_cells $buffer
+  dict set new_nets isolation_$index $output
+}
+puts "eco_rounding: [llength $isolation] start nets drive the new cones through a buffer"
+
 # Move each register's D input to its new cone
 set root_nets {}
 foreach root $eco_roots {
@@ -279,7 +315,15 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
-set pending $new_cells
+set pending {}
+foreach inst $new_cells {
+  if {$inst in $isolation} {
+    set box [$inst getBBox]
+    dict set placed [$inst getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  } else {
+    lappend pending $inst
+  }
+}
 while {[llength $pending]} {
   set next {}
   foreach inst $pending {
@@ -297,10 +341,13 @@ while {[llength $pending]} {
 }
 for {set sweep 0} {$sweep < 10} {incr sweep} {
   foreach inst $new_cells {
-    dict set placed [$inst getName] [neighbours_mean $inst $placed]
+    if {$inst ni $isolation} {
+      dict set placed [$inst getName] [neighbours_mean $inst $placed]
+    }
   }
 }
 foreach inst $new_cells {
+  if {$inst in $isolation} continue
   lassign [dict get $placed [$inst getName]] x y
   set master [$inst getMaster]
   $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
@@ -333,9 +380,11 @@ foreach region [$block getRegions] {
   }
   odb::dbRegion_destroy $region
 }
+# The isolation buffers stay at their drivers, and legalisation moves them
+# to the nearest free sites.
 set firm {}
 foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {([dict exists $start_cells [$inst getName]] || $inst in $isolation) && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus FIRM
     lappend firm $inst
   }
@@ -474,15 +523,50 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   puts "eco_rounding: round $round"
   if {$round > 1} {
     global_route -start_incremental
+    # Repair reads the extraction, over a placement estimate for what it changes
+    # The global routes that the incremental start builds miss pins of the new
+    # nets (EST-0026, then RSZ-0074).
+    estimate_parasitics -placement
+    foreach corner $corners {
+      read_spef -corner $corner $build/eco_rounding.spef
+    }
     set before {}
     foreach inst [$block getInsts] {
       dict set before [$inst getName] [cell_state $inst]
     }
   }
 
+  # Mend hold at the start's own endpoints with a delay cell at the pin
+  # Rerouted neighbours can make a start path faster, and repair fails where it
+  # would buffer a net whose driver it may not touch (RSZ-3009), so each such
+  # endpoint gets a delay cell on its own branch, as the closing notes advise.
+  if {$round > 1} {
+    set mended 0
+    foreach corner $corners {
+      foreach path [find_timing_paths -corner $corner -path_delay min -slack_max 0.0 -group_path_count 1000 \
+          -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+        if {$iterm eq "NULL" || ![dict exists $start_cells [[$iterm getInst] getName]]} continue
+        set net [$iterm getNet]
+        $net setDoNotTouch 0
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [list $pin] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name ${prefix}hold_${round}_$mended -net_name ${prefix}hold_net_${round}_$mended
+        $net setDoNotTouch 1
+        incr mended
+      }
+    }
+    puts "eco_rounding: $mended start endpoints mended for hold with a delay cell"
+  }
+
   # Repair slew and capacitance, then setup at SS and hold at FF
+  # The first round repairs on a placement estimate of the new nets, which
+  # read the cones 61 ps faster than their extraction (attempt E of run 21),
+  # so it repairs setup with 60 ps of margin. Later rounds read the extraction.
+  set setup_margin [expr {$round == 1 ? 60 : 5}]
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
   repair_timing -hold -hold_margin 5 -max_utilization 70 -skip_buffer_removal
 
   # Name the repair's new cells and nets after the stage
@@ -633,8 +717,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     error "eco_rounding: the design has unrouted nets"
   }
 
-  # Extract again and check the round
+  # Extract again, keep the round's database and check the round
   extract_corners $build/eco_rounding.spef
+  write_db $build/eco_rounding_round_$round.odb
   set results [report_corners eco_after_$round $reports/eco_rounding_timing_$round.txt]
   set slew_pins [report_slew after_$round]
   set worst [tcl::mathfunc::min {*}[dict values $results]]
@@ -673,7 +758,7 @@ set channel [open $build/eco_rounding_cells.toml w]
 puts $channel "# Cells that the release 1.2 ECO adds and removes"
 puts $channel "# Generated by flow/eco_rounding.tcl, which stops when its own changes differ from this list."
 puts $channel "\[frozen\]"
-puts $channel "except = \[\"$prefix*\","
+puts $channel "except = \["
 foreach name [lsort $removed] {
   puts $channel "  \"[string map {\\ \\\\ \" \\\"} $name]\","
 }

@@ -21,7 +21,7 @@ ROUND_REGISTERS := stream0_data[*]* stream1_data[*]*
 ROUND_RENAMED := round_shift=u_output.shift_q \
   $(shell $(PYTHON) -c 'print(" ".join(f"u_accumulator.bank_slot[{8 * b + k}]=u_accumulator.g_bank[{b}].u_bank_unit.slot_q[{k}]" for b in range(8) for k in range(8)))')
 
-.PHONY: rounding-source rounding-reset-sim rounding-model rounding-generated rounding-bench rounding-synth rounding-eco \
+.PHONY: rounding-source rounding-cells rounding-reset-sim rounding-model rounding-generated rounding-bench rounding-synth rounding-eco \
   rounding-gds rounding-scripts signoff-rounding
 
 # Copy the sources and apply the patches
@@ -92,23 +92,35 @@ $(ROUND_BUILD)/6_final.gds: flow/gds.py $(ROUND_BUILD)/6_final.odb
 	  2>&1 | tee $(ROUND_BUILD)/logs/6_gds.log
 	grep -q 'with 0 errors' $(ROUND_BUILD)/logs/6_gds.log
 
+# The committed [frozen] exceptions must list exactly the cells that the ECO added and removed
+rounding-cells: $(ROUND_BUILD)/6_final.odb
+	diff signoff/prach_combiner_rounding_cells.toml $(ROUND_BUILD)/eco_rounding_cells.toml \
+	  || { echo "rounding-cells: FAIL, signoff/prach_combiner_rounding_cells.toml differs from the ECO's list"; exit 1; }
+	@echo "rounding-cells: PASS, the committed exceptions equal the ECO's list"
+
 # The project's scripts on the ECO's database and the patched RTL
+# The ECO's database is taken as it is (make -o), since release 1.1's stage
+# rules would otherwise build one anew in the ECO's folder.
+ROUND_MAKE = $(MAKE) -o $(ROUND_BUILD)/6_final.odb BUILD=$(ROUND_BUILD)
 rounding-scripts: $(ROUND_BUILD)/6_final.gds
 	status=0; \
-	$(MAKE) BUILD=$(ROUND_BUILD) lane-report || status=1; \
-	$(MAKE) BUILD=$(ROUND_BUILD) scan-check scan-sim SCAN_ODB=$(ROUND_BUILD)/6_final.odb || status=1; \
+	$(ROUND_MAKE) lane-report || status=1; \
+	$(ROUND_MAKE) scan-check scan-sim SCAN_ODB=$(ROUND_BUILD)/6_final.odb || status=1; \
 	$(MAKE) rounding-reset-sim || status=1; \
 	RESET_SIM_DESIGN=$(ROUND_SRC)/design.json RESET_SIM_WORK=$(ROUND_DIR)/reset_sim \
 	  sh scripts/reset_sim.sh $(ROUND_BUILD)/6_final.v || status=1; \
-	$(MAKE) BUILD=$(ROUND_BUILD) clock-report-final || status=1; \
-	$(MAKE) BUILD=$(ROUND_BUILD) gate-report || status=1; \
-	$(MAKE) BUILD=$(ROUND_BUILD) check-final || status=1; \
+	$(ROUND_MAKE) clock-report-final || status=1; \
+	$(ROUND_MAKE) gate-report || status=1; \
+	$(ROUND_MAKE) check-final || status=1; \
 	exit $$status
 
-# Release 1.2 from a clean checkout: release 1.1's sign-off, the ECO, its sign-off and the scripts
-signoff-rounding: signoff
+# Release 1.2 from a clean checkout: release 1.1's database, the ECO, its sign-off and the scripts
+# Release 1.1's stages run as in make signoff, or are taken as they are where
+# their inputs are unchanged. Its own sign-off is make signoff.
+signoff-rounding: $(BUILD)/6_final.gds
 	$(MAKE) $(ROUND_BUILD)/6_final.gds
 	status=0; \
+	$(MAKE) rounding-cells || status=1; \
 	signoff run $(ROUND_CONFIG) --out build/signoff/prach_combiner_rounding $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) rounding-model rounding-generated || status=1; \
 	$(MAKE) rounding-scripts || status=1; \

@@ -27,6 +27,9 @@ Run  RTL         Stage reached       SS WNS (ps)  SS TNS (ps)  FF hold     Overf
 18   848fe42     sign-off (11)       +24.8        0            +5.2        0         0      17,683      r18_output_gate.rst
 19   848fe42     sign-off (12)       +18.6        0            +1.9        0         0      17,686      r19_gate_balance.rst
 20   848fe42     sign-off (13)       +18.6        0            +1.9        0         0      17,686      r20_clean_run.rst
+21   848fe42     ECO (14)            -931.3       -73,233      -2.5        -         0      -           r21_rounding_eco.rst
+22   848fe42     sign-off (15)       +18.6        0            +1.9        0         0      17,686      r23_release_1_2.rst
+23   1.2 patch   ECO sign-off (16)   +8.8         0            -1.1        -         0      17,863      r23_release_1_2.rst
 ===  ==========  ==================  ===========  ===========  ==========  ========  =====  ==========  ============================
 
 (1) The scan inputs of the two lane chains against the rising lane edge. The
@@ -85,3 +88,17 @@ signoff's, whose verdict was SIGNOFF PASS, and every project script passed
 
 (13) A clean ``make signoff`` at commit 65c02a6 from an empty build folder.
 It reproduced run 19: the same DEF, routed netlist and signoff figures.
+
+(14) Five attempts of the release 1.2 ECO on run 20's database while its
+stage took shape. The row gives attempt C's first round, the worst; attempt E
+reached -55.8 ps at SS. None reached sign-off.
+
+(15) ``make signoff`` of release 1.1 at commit d732ed9 on run 20's
+checkpoints, whose inputs are unchanged. SIGNOFF PASS with 29 checks, the
+lock and the record included, and every project script passed.
+
+(16) The release 1.2 ECO at commit d732ed9 with the ECO stage of the next
+commit, three rounds, and ``signoff run`` of its configuration. Times are
+signoff's. SIGNOFF FAIL on one FF hold path (-1.1 ps) and one exception of
+``[frozen]``, both in ``signoff/pending``.
+

@@ -41,21 +41,24 @@ figure = "bench_cycles_per_repetition_single"
 max = 480
 
 # Size of the ECO
-# The patch's synthesised cone of the 128 stream register bits has 1000
-# cells. The bounds allow the whole cone twice over for cells added (the cone
-# and its repair buffers), the old cone for cells removed, and the nets of both
-# cones with their neighbours for nets rerouted.
+# The patch's synthesised cones of the 128 stream register bits, less the nets
+# equal to the start's, have 1,931 cells, and 612 start nets feed them, each
+# through a buffer of its own. Cells added allow those 2,543 and 10% for
+# repair. Cells removed allow the start's cones of the same registers (1,984
+# nets, one driver each). Nets rerouted allow three times the nets of both
+# cones (4,527), for the nets of the cells beside the new ones, which are
+# rerouted with them.
 [[goal]]
 figure = "cells_added"
-max = 2000
+max = 2800
 
 [[goal]]
 figure = "cells_removed"
-max = 1000
+max = 1984
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5000
+max = 13581
 
 # Lane FIFO handshake
 [[crossing]]

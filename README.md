@@ -9,90 +9,78 @@ drained onto a 64-bit AXI4-Stream master and cleared behind the drain. A
 528-bit downlink bus passes through on its own clock. The block is flat in
 ASAP7 with `core_clk` at 1105.92 MHz.
 
-![Routed design, cells coloured by unit](runs/images/r19_final.png)
+![Release 1.2 routed design, cells coloured by unit, ECO cells in lime](runs/images/r23_final.png)
 
-The picture is the final layout of run 19 (`runs/r19_gate_balance.rst`), drawn
-by `scripts/layout_picture.py` with a legend of the unit colours: SRAMs in
-dark grey, bank units in the channels between the facing macro pairs,
-pass-through stages in the west and east strips, the output stage in the
-north band, the two rotate pipes in blue and the lane logic at the south
-edge. Cells whose names do not show their unit are grey.
+The picture is release 1.2's final layout (run 23, `runs/r23_release_1_2.rst`),
+drawn by `scripts/layout_picture.py`. Every cell has the colour of its unit,
+found from the registers that it drives; the clock tree is grey, and the
+2,615 cells that the release 1.2 ECO added are lime. SRAMs are outlined in
+white, with the bank units in the channels between them, the pass-through
+stages in the west and east strips, the output stage in the north band and
+the two rotate pipes in the south half.
 
 ## Status
 
-The design is signed off. A `make signoff` of commit 532b131 (run 19) gave
-SIGNOFF PASS, with 27 checks passed in both modes (`func` and `shift`) at SS,
-TT and FF, and every project script passed on the same database, so the
-target exited with 0. `signoff run --release` on that build, from a clone
-beside the locked limits, gave SIGNOFF PASS with 29 checks, the lock and the
-record included. `signoff/pending` is empty.
+Two releases exist. They differ only in the output rounding
+(`doc/plan.rst`, Arithmetic): release 1.1 sends the floor of the shifted sum,
+release 1.2 rounds half up.
 
-A clean `make signoff` from an empty build folder at commit 65c02a6 (run 20),
-whose RTL, constraints and flow equal 532b131's in content, reproduced run 19:
-the same DEF, routed netlist and signoff figures, SIGNOFF PASS with 28 checks
-(the lock included), and every project script passing (`runs/r20_clean_run.rst`).
+**Release 1.1 is signed off.** It is commit c90a03e (tag `v1.1`, kept as a
+convenience). `make signoff` of its RTL, constraints and flow gave SIGNOFF
+PASS in run 19 and again, from an empty build folder, in run 20; the release
+bars passed on run 19's build (`runs/release_1_1.rst`). At commit d732ed9, on
+run 20's checkpoints, `make signoff` gave SIGNOFF PASS with 29 checks, the
+lock and the record included, and every project script passed (run 22), so
+release 1.1 still builds and signs off as before.
 
-Run 19 took its stages up to placement from run 18, a `make signoff` of
-commit cd2cd67 in a fresh clone from an empty build folder, because their
-inputs are equal in content at both commits. Run 18 passed signoff but missed
-the pairwise `core_clk` skew at 81.9 ps. The clock tree stage now drives three
-clock gates (the output stage's and those of banks 4 and 5) from one tree
-level higher, which took the skew to 74.5 ps (`runs/r18_output_gate.rst`,
-`runs/r19_gate_balance.rst`).
+**Release 1.2 is not signed off.** It is the patch set in `eco/rounding`
+applied to a copy of release 1.1's sources and a functional ECO on release
+1.1's routed database (`flow/eco_rounding.tcl`, `make signoff-rounding`), with
+its own configuration `signoff/prach_combiner_rounding.toml` (the same locked
+limits and a `[frozen]` table). Its figures come from run 23, the ECO of this
+commit's stage at d732ed9 and `signoff run` of that configuration. The verdict
+was SIGNOFF FAIL on two items, which stand in `signoff/pending`:
 
-The RTL changed after the freeze at 7de6871, for a written reason: the
-one-section goal failed at 847.8 cycles a repetition (run 11), because an
-ungrouped occasion drained on one stream, one subcarrier a cycle. Ungrouped
-occasions now drain on both streams, two subcarriers a cycle, with the fixes
-of a second design review (D1 to D6 in `doc/design_review.rst`). The new RTL
-freeze is declared at commit 848fe42.
+- hold at FF, -1.1 ps on one release 1.1 path into bank 4's SRAM, made faster
+  by a rerouted neighbour (the stage's own hold mend missed it, see the record);
+- `[frozen]`: the exception `eco_*` matched no change (added cells need none).
+  Ports, pins, pin order, outline, placement and clock tree were unchanged.
+  The pattern is removed from the list; a full sign-off has not run since.
 
-Release 1.1, tagged `v1.1`, is the commit that adds its record. Its RTL,
-constraints and flow equal in content those of commit 532b131, whose `make
-signoff` (run 19), `make views` and `signoff run --release` ran on one build
-folder. Its record is `runs/release_1_1.rst`. Release 1.0 (d11e16c, run 16)
-had the pairwise skew open at 88.0 ps. The README's figures come from run 19
-(equal in run 20) unless a row names another run.
+Also open for release 1.2: the routed utilization is 54.1%, over 52% + 2
+(the die is release 1.1's); `make views` and `signoff run --release` were not
+run on its database; the change of the drain multiplexer's select has had no
+design review of its own; `make signoff-rounding` has not run from a clean
+checkout in one invocation.
 
-| Target (specification) | Measured (run 19 unless named) | Source | State |
+| Target (specification) | Release 1.1 (run 19, = run 20) | Release 1.2 (run 23) | Source |
 | --- | --- | --- | --- |
-| Sustained rate, 480 cycles per repetition | 475.3 | signoff bench | met |
-| One-section occasions, 480 cycles per repetition | 477.2 (847.8 on 7de6871) | signoff bench, steady state over 20 occasions a lane | met |
-| Grouped, one section a lane / ungrouped on one lane | 479.9 / 475.9 | bench `+test=workload` on 848fe42 (`tb/README.rst`) | met, 0.1 cycle of margin when grouped |
-| Bench, 12 runs, bit-exact packets | all pass on the RTL and both netlists | signoff bench and gatesim | met |
-| Coverage, 90% of lines and branches | 100% and 100% | signoff coverage | met |
-| Mutants, 85% of 30 and 70% of 20 | 90% and 85% | signoff mutants | met; six survivors change no port (`tb/README.rst`) |
-| Outline, 32,000 to 34,000 um2 | 33,786 um2 (161.46 x 209.25 um) | signoff size | met |
-| Utilization 52% | 53.6% routed | signoff, `scripts/check_floorplan.tcl` | the die is capped at the outline goal; within 52 +/- 2 |
-| Aspect 1.3 tall to 1 wide | 1.300 | floorplan check | met |
-| Setup, `func` at SS / TT / FF | +18.6 / +107.3 / +112.3 ps | signoff slack | met |
-| Hold, `func` at SS / TT / FF | +16.3 / +8.7 / +1.9 ps | signoff slack | met, 1.9 ps of margin at FF |
-| `shift` mode, setup at SS / hold at FF | +563.2 / +1.9 ps | signoff slack | met |
-| Slew and capacitance within Liberty's limits | 0 pins | signoff electrical | met |
-| `core_clk` skew 80 ps, pairs with CRPR | 74.5 ps at SS, 58.1 ps at FF (88.0 at SS in run 16) | `scripts/clock_report.tcl` | met (signoff's own skew figure: 55.5 ps) |
-| `core_clk` global spread, no derate | 58.1 ps at SS, 47.1 ps at FF | same | met |
-| `core_clk` insertion 350 ps | 317.0 ps at SS | same | met |
-| Lane insertion 120 ps, arrival spread 20 ps, data spread 30 ps | 66.5 / 61.5, 5.6 / 3.5, 4.4 / 5.7 ps at SS (A / B) | same | met |
-| Lane window, every bit at SS and FF | worst setup 103.0 ps, hold 89.3 ps | `make lane-report` | met |
-| SLVT at most 35% of cells | 2.9% | floorplan check | met |
-| Routing on M1 to M7 | signals on M2 to M7 | signoff routing, floorplan check | met |
-| Static IR drop 3% per rail | 0.93% (6.5 mV) | signoff ir | met |
-| DRC and LVS | pass (DRC on 72 of 357 windows) | signoff drc, lvs | met |
-| Scan shift through eight chains | pass on the routed netlist, 0 mismatches | `make scan-sim` | met |
-| Four-state reset simulation | pass on the RTL and the routed netlist | `make reset-sim`, `make reset-sim-netlist` | met |
-| Hand-off views | 13 views, each read back into its tool; 12 bad inputs rejected | `make views`, `make views-bad` on run 19's database | met |
-| Release bars | SIGNOFF PASS, 29 checks passed (lock and record included) | `signoff run --release` on run 19's build | met |
+| Sustained rate, 480 cycles per repetition | 475.3 | 475.3 | signoff bench |
+| One-section occasions, 480 | 477.2 | 477.2 | signoff bench |
+| Bench, 12 runs, bit-exact packets | all pass, RTL and netlists | all pass, RTL and netlists | signoff bench, gatesim |
+| Coverage 90% lines and branches | 100% / 100% | 100% / 100% | signoff coverage |
+| Mutants 85% of 30, 70% of 20 control | 90% / 85% | 90% / 85% | signoff mutants |
+| Outline 32,000 to 34,000 um2 | 33,786 um2 | 33,786 um2 (frozen) | signoff size |
+| Utilization 52% +/- 2 | 53.6% | 54.1%, **missed** | signoff, `scripts/check_floorplan.tcl` |
+| Setup, func SS / TT / FF | +18.6 / +107.3 / +112.3 ps | +8.8 / +107.3 / +112.3 ps | signoff slack |
+| Hold, func SS / TT / FF | +16.3 / +8.7 / +1.9 ps | +20.6 / +11.1 / **-1.1** ps | signoff slack |
+| `shift`, setup SS / hold FF | +563.2 / +1.9 ps | +563.2 / **-1.1** ps | signoff slack |
+| `core_clk` skew 80 ps, pairs with CRPR | 74.5 ps SS, 58.1 ps FF | signoff's figure 64.9 ps (55.5 in run 19); project report not finished | `scripts/clock_report.tcl` |
+| `core_clk` insertion 350 ps | 317.0 ps | tree unchanged (frozen) | same |
+| Lane window, every bit at SS and FF | setup 103.0, hold 89.3 ps | lane report PASS at SS and FF | `make lane-report` |
+| Static IR drop 3% | 0.93% | 0.98% (6.9 mV) | signoff ir |
+| Power | 100.2 mW | 101.1 mW | signoff power |
+| DRC and LVS | pass (72 of 357 windows) | pass | signoff drc, lvs |
+| ECO size | - | 2,615 added, 908 removed, 10,682 nets rerouted, 0 moved | signoff frozen, goals |
+| Credit round trip, block share 5.9 ns | 5.05 ns at SS (run 19) | same paths, not measured | `make credit-trip` |
+| Liberty views against flat timing, 2 ps | **fail**: up to 26.3 ps optimistic (run 19's views) | views not written | `make liberty-check` |
+| Scan shift, reset simulation | pass (runs 19, 22) | reset sim on patched RTL passes; netlist runs not finished | `make scan-sim`, `reset-sim` |
 
-Figures that rest on the SRAM's typical-only timing view or its power
-estimate are estimates. Thin margins: FF hold is +1.9 ps (two registers of
-the radio unit table), the pairwise skew has 5.5 ps at SS, and the grouped
-one-section rate 0.1 cycle. The three moved clock gates are named in
-`flow/cts.tcl`, and the stage stops with an error if the tree builder no
-longer drives them from a buffer, so a change of the RTL or the floorplan
-needs the gates measured again (`make gate-report`). Not checked: DRC outside
-signoff's windows, LVS at device level (no deck), antennas (no rules in the
-kit), the credit round trip on the layout, and the Liberty views against a
-flat run.
+Figures that rest on the SRAM's typical-only timing view are estimates. The
+Liberty views miss the 5% OCV derate on most arcs (`doc/integration.rst`,
+Liberty views against flat timing); until they carry it, time the boundary
+flat or add the differences as margin. Not checked: DRC outside signoff's
+windows, LVS at device level, antennas (no rules in the kit).
 
 ## Using the repository
 
@@ -100,11 +88,16 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It regenerates the sine table and the bench vectors and checks that they are
+It runs three jobs side by side. The first regenerates the sine table and the bench vectors and checks that they are
 unchanged, runs the reference model's tests, runs the four-state reset
 simulation on the RTL and on a copy with one reset removed (which must fail),
 and runs `signoff run signoff/prach_combiner.toml --only
-lock,design,bench,coverage,mutants`. Beside these checks it runs the flow
+lock,design,bench,coverage,mutants`. The second applies release 1.2's patches
+to a copy (`make rounding-source`), runs the patched model's tests, checks the
+patched vectors, runs the reset simulation on the patched RTL and the bench,
+coverage and mutants of `signoff/prach_combiner_rounding.toml`, and shows the
+patched bench's `arith` and `vectors` runs failing on release 1.1's RTL
+(`make rounding-bench-bad`). Beside these checks it runs the flow
 through global placement, then `signoff run --early`, the floorplan check
 (`scripts/check_floorplan.tcl`) and the scan check (`scripts/check_scan.tcl`)
 on the global placement.
@@ -122,6 +115,14 @@ routed netlist, the clock report on the extracted layout and
 `scripts/check_floorplan.tcl` on the routed layout. It fails if any of them
 fails. Add `SIGNOFF_FLAGS=--record` to write `runs/signoff.csv`.
 
+Release 1.2: `make signoff-rounding` takes release 1.1's database (built as
+by `make signoff`, or as it is where its inputs are unchanged), runs the ECO
+(`make rounding-eco`), checks the committed `[frozen]` exceptions
+(`make rounding-cells`), runs `signoff run` of the release 1.2 configuration,
+the patched model and vectors and the project's scripts on the ECO database
+(`make rounding-scripts`). Hand-off views of it: `make views
+BUILD=build/rounding/prach_combiner`.
+
 Other targets: `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`,
 `route`, `eco`, `finish`, `gds` (one checkpoint each under
 `build/prach_combiner/`), `make picture`, `make clock-report` (on the tree,
@@ -132,7 +133,8 @@ bit at SS and FF, one corner a session, on the extracted parasitics),
 gate's mean register arrival against the ungated registers at SS), `make pin-table` for the
 tables of the integration notes, and `make worst-paths` (the worst three
 paths of each mode, corner and check from signoff's timing reports) with
-`make worst-paths-bad`.
+`make worst-paths-bad`, `make liberty-check`, `make credit-trip` (each with a
+`-bad` target), `make check-final-bad` and `make picture-bad`.
 
 Required tools, as installed on the machine: Yosys with `read_slang`,
 OpenROAD and OpenSTA, Verilator, Icarus Verilog 13, KLayout, Python 3 with pytest, the ASAP7
@@ -154,7 +156,8 @@ off.
 | `tests/views/`, `tests/clock/` | bad inputs for the view readbacks and the clock report |
 | `tests/reset/` | the four-state reset bench, its Icarus syntax patch and the bad input |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, `flow.mk`, and release 1.2's ECO (`eco_rounding.tcl`, `eco_cone.py`, `rounding.mk`) |
+| `eco/rounding/` | release 1.2's patch set: RTL, model, bench and vectors |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs and the records of the runs that decided something |
