@@ -55,7 +55,9 @@ start endpoint, but it looked the SRAM pin up under an unescaped name, found
 nothing and skipped it, so three rounds left it at -1.1 ps. The frozen item
 failed only on the exception ``eco_*``, which signoff does not need for added
 cells. Ports, pins, pin order, outline, placement and clock tree were
-unchanged. Both stand in ``signoff/pending``. Every other check passed:
+unchanged. With ``eco_*`` taken out of the committed list, ``signoff run
+--only frozen`` passed with 7 of 7 items on the ECO database, so only the
+hold miss stands in ``signoff/pending``. Every other check passed:
 bench, coverage (100% and 100%), mutants (90% and 85%), gate simulation,
 equivalence with the patched RTL's synthesis, the RTL check, crossings,
 routing, DRC, LVS, power and drop, clocks and the goals.

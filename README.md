@@ -39,13 +39,15 @@ applied to a copy of release 1.1's sources and a functional ECO on release
 its own configuration `signoff/prach_combiner_rounding.toml` (the same locked
 limits and a `[frozen]` table). Its figures come from run 23, the ECO of this
 commit's stage at d732ed9 and `signoff run` of that configuration. The verdict
-was SIGNOFF FAIL on two items, which stand in `signoff/pending`:
+was SIGNOFF FAIL on two items; the hold miss stands in `signoff/pending`:
 
 - hold at FF, -1.1 ps on one release 1.1 path into bank 4's SRAM, made faster
   by a rerouted neighbour (the stage's own hold mend missed it, see the record);
 - `[frozen]`: the exception `eco_*` matched no change (added cells need none).
   Ports, pins, pin order, outline, placement and clock tree were unchanged.
-  The pattern is removed from the list; a full sign-off has not run since.
+  With the pattern removed from the list, `signoff run --only frozen` passed
+  (7 of 7 items) on the ECO database, so this item is no longer pending; a
+  full sign-off has not run since.
 
 Also open for release 1.2: the routed utilization is 54.1%, over 52% + 2
 (the die is release 1.1's); `make views` and `signoff run --release` were not
@@ -74,7 +76,7 @@ checkout in one invocation.
 | ECO size | - | 2,615 added, 908 removed, 10,682 nets rerouted, 0 moved | signoff frozen, goals |
 | Credit round trip, block share 5.9 ns | 5.05 ns at SS (run 19) | same paths, not measured | `make credit-trip` |
 | Liberty views against flat timing, 2 ps | **fail**: up to 26.3 ps optimistic (run 19's views) | views not written | `make liberty-check` |
-| Scan shift, reset simulation | pass (runs 19, 22) | reset sim on patched RTL passes; netlist runs not finished | `make scan-sim`, `reset-sim` |
+| Scan chains, shift, reset simulation | pass (runs 19, 22) | scan check PASS and reset simulation of the patched RTL PASS; shift simulation, netlist reset simulation, clock and gate reports and the floorplan check not finished at landing | `make scan-check`, `scan-sim`, `reset-sim` |
 
 Figures that rest on the SRAM's typical-only timing view are estimates. The
 Liberty views miss the 5% OCV derate on most arcs (`doc/integration.rst`,
