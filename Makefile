@@ -18,6 +18,7 @@ include flow/integration.mk
 include flow/views.mk
 include flow/boundary.mk
 include flow/rounding.mk
+include flow/rounding_proof.mk
 
 # model tests
 model:
@@ -50,6 +51,7 @@ ci:
 ci-rounding:
 	$(MAKE) rounding-source
 	$(MAKE) rounding-model rounding-generated rounding-reset-sim rounding-bench rounding-bench-bad
+	$(MAKE) rounding-select-proof rounding-select-proof-bad
 
 ci-checks:
 	$(MAKE) check-generated model reset-sim reset-sim-bad bench

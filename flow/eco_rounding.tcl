@@ -546,14 +546,27 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
       foreach path [find_timing_paths -corner $corner -path_delay min -slack_max 0.0 -group_path_count 1000 \
           -endpoint_path_count 1] {
         set pin [get_property $path endpoint]
-        set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
-        if {$iterm eq "NULL" || ![dict exists $start_cells [[$iterm getInst] getName]]} continue
+        set slack [get_property $path slack]
+        # The timer's pin name carries no escapes, so the database's pin is
+        # taken from the timer's own pin, not looked up by name.
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+          error "eco_rounding: hold endpoint [get_full_name $pin] at $corner is not a cell pin"
+        }
+        set inst [$iterm getInst]
+        if {![dict exists $start_cells [$inst getName]]} continue
+        # The load's cell and the net are kept from repair, and the database
+        # refuses to move a pin of a kept cell (ODB-0370), so both are
+        # released for the insertion alone.
         set net [$iterm getNet]
         $net setDoNotTouch 0
+        $inst setDoNotTouch 0
         lassign [$iterm getAvgXY] found x y
         insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [list $pin] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
           -buffer_name ${prefix}hold_${round}_$mended -net_name ${prefix}hold_net_${round}_$mended
+        $inst setDoNotTouch 1
         $net setDoNotTouch 1
+        puts "eco_rounding: delay cell ${prefix}hold_${round}_$mended at [get_full_name $pin], [format %.1f $slack] ps at $corner"
         incr mended
       }
     }
@@ -568,25 +581,6 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
   repair_timing -hold -hold_margin 5 -max_utilization 70 -skip_buffer_removal
-
-  # Name the repair's new cells and nets after the stage
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start_cells $name] && ![string match $prefix* $name]} {
-      $inst rename $prefix$name
-    }
-  }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[regexp {^(net|split|hold|rebuffer|place)\d} $name]} {
-      foreach iterm [$net getITerms] {
-        if {[string match $prefix* [[$iterm getInst] getName]] && [$iterm getIoType] eq "OUTPUT"} {
-          $net rename $prefix$name
-          break
-        }
-      }
-    }
-  }
 
   # Legalise only the new cells
   # Every start cell is locked, and new cells keep one site free on each side so
@@ -732,6 +726,28 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     break
   }
   puts "eco_rounding: round $round left a worst slack of $worst ps and $slew_pins slew pins, repairing again"
+}
+
+# Name the repair's new cells and nets after the stage
+# This waits until the last detailed route, because the router keeps the
+# names that cells had when they were made, and stops on a renamed one in the
+# next round (DRT-0297, DRT-0073).
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name] && ![string match $prefix* $name]} {
+    $inst rename $prefix$name
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[regexp {^(net|split|hold|rebuffer|place)\d} $name]} {
+    foreach iterm [$net getITerms] {
+      if {[string match $prefix* [[$iterm getInst] getName]] && [$iterm getIoType] eq "OUTPUT"} {
+        $net rename $prefix$name
+        break
+      }
+    }
+  }
 }
 
 # Release the start cells and nets

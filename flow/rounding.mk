@@ -9,6 +9,11 @@ ROUND_PATCHES := $(sort $(wildcard eco/rounding/*.patch))
 ROUND_INPUTS := $(shell find rtl tb model tests scripts sim -type f -not -path '*/__pycache__/*')
 ROUND_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ROUND_SRC)/design.json"))["files"]))')
 
+# Threads of the ECO stage
+# The detailed router's result depends on its thread count, so the stage runs
+# at a fixed count whatever NUM_CORES release 1.1's stages take.
+ROUND_CORES := 7
+
 # Registers whose next state the patch changes
 # The equivalence check of sign-off compares every register of the ECO's
 # netlist with the patched RTL's synthesis, so a register missing here fails it.
@@ -22,7 +27,7 @@ ROUND_RENAMED := round_shift=u_output.shift_q \
   $(shell $(PYTHON) -c 'print(" ".join(f"u_accumulator.bank_slot[{8 * b + k}]=u_accumulator.g_bank[{b}].u_bank_unit.slot_q[{k}]" for b in range(8) for k in range(8)))')
 
 .PHONY: rounding-source rounding-cells rounding-reset-sim rounding-model rounding-generated rounding-bench rounding-synth rounding-eco \
-  rounding-gds rounding-scripts signoff-rounding
+  rounding-gds rounding-scripts rounding-views rounding-boundary signoff-rounding
 
 # Copy the sources and apply the patches
 # The copy is made in a scratch folder and synchronised by content, so that a
@@ -80,8 +85,9 @@ $(ROUND_BUILD)/6_final.odb: flow/eco_rounding.tcl flow/common.tcl $(FUNC_SDC) $(
 	mkdir -p $(ROUND_BUILD)/logs $(ROUND_BUILD)/reports
 	rm -rf $(ROUND_BUILD)/lib
 	ln -s $(abspath $(LIB_DIR)) $(ROUND_BUILD)/lib
-	BUILD=$(ROUND_BUILD) ECO_START=$(BUILD)/6_final.odb ECO_NETLIST=$(ROUND_SYNTH)/1_synth.v \
-	  ECO_REGISTERS="$(ROUND_REGISTERS)" ECO_RENAMED="$(ROUND_RENAMED)" $(OPENROAD) flow/eco_rounding.tcl 2>&1 | tee $(ROUND_BUILD)/logs/eco_rounding.log
+	BUILD=$(ROUND_BUILD) ECO_START=$(BUILD)/6_final.odb ECO_NETLIST=$(ROUND_SYNTH)/1_synth.v NUM_CORES=$(ROUND_CORES) \
+	  ECO_REGISTERS="$(ROUND_REGISTERS)" ECO_RENAMED="$(ROUND_RENAMED)" openroad -no_init -exit -threads $(ROUND_CORES) \
+	  flow/eco_rounding.tcl 2>&1 | tee $(ROUND_BUILD)/logs/eco_rounding.log
 	$(call check_log,$(ROUND_BUILD)/logs/eco_rounding.log)
 	test -f $@
 
@@ -114,6 +120,16 @@ rounding-scripts: $(ROUND_BUILD)/6_final.gds
 	$(ROUND_MAKE) check-final || status=1; \
 	exit $$status
 
+# Hand-off views and boundary checks of the ECO's database
+rounding-views: $(ROUND_BUILD)/6_final.gds
+	$(ROUND_MAKE) -o $(ROUND_BUILD)/6_final.gds views
+
+rounding-boundary: $(ROUND_BUILD)/6_final.gds
+	status=0; \
+	$(ROUND_MAKE) -o $(ROUND_BUILD)/6_final.gds liberty-check || status=1; \
+	$(ROUND_MAKE) credit-trip || status=1; \
+	exit $$status
+
 # Release 1.2 from a clean checkout: release 1.1's database, the ECO, its sign-off and the scripts
 # Release 1.1's stages run as in make signoff, or are taken as they are where
 # their inputs are unchanged. Its own sign-off is make signoff.
@@ -122,8 +138,10 @@ signoff-rounding: $(BUILD)/6_final.gds
 	status=0; \
 	$(MAKE) rounding-cells || status=1; \
 	signoff run $(ROUND_CONFIG) --out build/signoff/prach_combiner_rounding $(SIGNOFF_FLAGS) || status=1; \
+	$(ROUND_MAKE) worst-paths SIGNOFF_OUT=build/signoff/prach_combiner_rounding || status=1; \
 	$(MAKE) rounding-model rounding-generated || status=1; \
 	$(MAKE) rounding-scripts || status=1; \
+	$(MAKE) rounding-views || status=1; \
 	exit $$status
 
 # Release 1.2's bench, model and vectors on release 1.1's RTL
