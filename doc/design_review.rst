@@ -215,3 +215,53 @@ patched RTL (``make rounding-bench``). E3's field description is in
 in ``arith``. For E4, each release's configuration runs its own bench, and
 ``make rounding-bench-bad`` shows the ``arith`` and ``vectors`` runs of the
 patched bench failing on release 1.1's RTL.
+
+
+Drain word select of release 1.2
+================================
+
+Release 1.2 takes the select of the drain word multiplexer from each bank's
+slot register (slot 4 for stream 0, slot 7 for stream 1) in place of release
+1.1's decode of the phase counter, because the decoded select arrived 200 ps
+after the data and the rounding addition did not fit behind it. This change
+came after review E1 to E4, so it was reviewed on its own from the
+requirements, the plan and the patched RTL. Its one finding is S1.
+
+====  ====================================================  ========  ==================================================  ==============================  ========================================
+No.   Failing case                                          Severity  Fix, or reason for none                             Test or run                     Outcome
+====  ====================================================  ========  ==================================================  ==============================  ========================================
+S1    *prach_combiner plan*, section Accumulate loop and    low       Derive the path from its parts in that section,     Sign-off item slack             fixed; see below
+      one-cycle paths, budgets the accumulate loop, the               with its margin, and mark it as release 1.2's.      setup/func/SS of the ECO's
+      SRAM read and the crossbar, but not the path that               The path meets timing, so the RTL is unchanged.     configuration, whose first
+      release 1.2 adds from the slot registers through                                                                    path is this one
+      the multiplexer and the rounding addition to the
+      stream registers. That path is the block's worst
+      setup path (+8.8 ps at SS in run 23), and each
+      select bit drives 64 multiplexer cells, so a later
+      change in this cone has no budget to be held to.
+====  ====================================================  ========  ==================================================  ==============================  ========================================
+
+S1's derivation is in the plan, with run 24's figures (+10.2 ps at SS).
+
+No functional fault was found. After the first core reset, every bank's slot
+register equals ``1 << ((tdm_phase - b) mod 8)``, both selects are one-hot,
+and the stream words equal the words that release 1.1's decoded select gave.
+``make rounding-select-proof`` proves this by induction on the patched
+accumulator and bank units, with the clock gate as a wire and the SRAM as a
+register (the slot rings and the phase counter run on the ungated clock, and
+the rule holds for any read data). ``make rounding-select-proof-bad`` shows
+the proof failing with a counterexample when stream 0 takes slot 3. Both run
+in CI. Because the select depends on the phase alone, the rule covers normal
+and late drains, grouped and ungrouped occasions, both slots, back-pressure
+on ``m_axis_tready`` and a drain that overlaps accumulation. Latency, drain
+times and rate are unchanged (the workload run gives 475.3 and 477.2 cycles a
+repetition, as in release 1.1).
+
+The output shift register that selects the rounding constant changes at
+least 3 cycles after a packet's last stream load and at least 4 cycles before
+the next packet's first load. This rests on cycles worked by hand and on a
+checker that compared the shift at every load in thirteen runs of the patched
+bench. The checker is not kept in the repository, and the bench never made
+the 3-cycle case of grouped occasions. Behaviour after a scan shift without a
+core reset was not reviewed; release 1.1 already needs the slot rings and the
+phase counter to agree after every core reset.

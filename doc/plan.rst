@@ -747,6 +747,16 @@ channel (an estimate, because the SRAM has only a typical view). Each
 crossbar crossing gets a whole cycle, with about 780 ps for the wire from
 ``bank_align`` to the farthest bank unit.
 
+Release 1.2 adds a one-cycle path from each bank's slot register through the
+drain word multiplexer and the rounding addition to the stream registers. Its
+worst instance at SS in run 24 (bank 5's ``slot_q[4]`` to
+``stream0_data[20]``) takes 89 ps of clock-to-output, 209 ps to drive the
+select to its 64 multiplexer cells, 105 ps in the AND-OR and 386 ps in the
+32-bit increment and saturation. With 33 ps of setup, 27.2 ps of uncertainty
+and 44 ps lost because the stream register's clock arrives earlier than the
+slot register's, 10.2 ps are left. This is the block's worst setup path in
+release 1.2, so any change in this cone must be judged against that margin.
+
 Lane capture window
 -------------------
 

@@ -157,7 +157,7 @@ $(BUILD)/6_final.gds: flow/gds.py $(BUILD)/6_final.odb
 # Scan chains of the latest database
 SCAN_ODB ?= $(BUILD)/4_place.odb
 scan-check: $(SCAN_ODB)
-	SCAN_ODB=$(SCAN_ODB) openroad -no_init -exit scripts/check_scan.tcl 2>&1 | tee $(LOGS)/check_scan.log
+	SCAN_ODB=$(SCAN_ODB) SCAN_SUMMARY=$(BUILD)/reports/scan_chains.txt openroad -no_init -exit scripts/check_scan.tcl 2>&1 | tee $(LOGS)/check_scan.log
 	grep -q '^check_scan: PASS' $(LOGS)/check_scan.log
 
 scan-sim: $(SCAN_ODB)
