@@ -41,8 +41,12 @@ Release    Build                                                        Output r
            applied to a copy and the ECO on release 1.1's database
 =========  ===========================================================  ============================
 
-Hand-off carries release 1.2. Its views are written by ``make views
-BUILD=build/rounding/prach_combiner``.
+Hand-off carries release 1.2. ``make rounding-views`` writes its views into
+``build/rounding/prach_combiner/views`` and reads each back (13 views in run
+24). Its clock tree has the cells of release 1.1, but the ECO's new wires
+load it, so it arrives 8 to 16 ps later than release 1.1's (insertion 332.9
+ps at SS in run 24, against 317.0 ps), and its pairwise skew at SS is 83.1
+ps, over the 80 ps target. Take the clock latency from release 1.2's own views.
 
 Outline and pins
 ================

@@ -30,6 +30,7 @@ Run  RTL         Stage reached       SS WNS (ps)  SS TNS (ps)  FF hold     Overf
 21   848fe42     ECO (14)            -931.3       -73,233      -2.5        -         0      -           r21_rounding_eco.rst
 22   848fe42     sign-off (15)       +18.6        0            +1.9        0         0      17,686      r23_release_1_2.rst
 23   1.2 patch   ECO sign-off (16)   +8.8         0            -1.1        -         0      17,863      r23_release_1_2.rst
+24   1.2 patch   ECO sign-off (17)   +10.2        0            +1.3        -         0      17,863      r24_release_1_2.rst
 ===  ==========  ==================  ===========  ===========  ==========  ========  =====  ==========  ============================
 
 (1) The scan inputs of the two lane chains against the rising lane edge. The
@@ -102,3 +103,8 @@ commit, three rounds, and ``signoff run`` of its configuration. Times are
 signoff's. SIGNOFF FAIL on one FF hold path (-1.1 ps) and one exception of
 ``[frozen]``, both in ``signoff/pending``.
 
+(17) The release 1.2 ECO at commit 3a3babe, with the hold mend's pin lookup
+and the renaming of repair cells fixed, in two rounds at the stage's pinned 7
+threads, then ``make signoff-rounding``. ``signoff run --release`` gave
+SIGNOFF PASS with 30 checks. The project's clock report (83.1 ps of pairwise
+skew at SS) and the routed utilization (54.1%) miss their targets.

@@ -9,9 +9,9 @@ drained onto a 64-bit AXI4-Stream master and cleared behind the drain. A
 528-bit downlink bus passes through on its own clock. The block is flat in
 ASAP7 with `core_clk` at 1105.92 MHz.
 
-![Release 1.2 routed design, cells coloured by unit, ECO cells in lime](runs/images/r23_final.png)
+![Release 1.2 routed design, cells coloured by unit, ECO cells in lime](runs/images/r24_final.png)
 
-The picture is release 1.2's final layout (run 23, `runs/r23_release_1_2.rst`),
+The picture is release 1.2's final layout (run 24, `runs/r24_release_1_2.rst`),
 drawn by `scripts/layout_picture.py`. Every cell has the colour of its unit,
 found from the registers that it drives; the clock tree is grey, and the
 2,615 cells that the release 1.2 ECO added are lime. SRAMs are outlined in
@@ -33,29 +33,37 @@ run 20's checkpoints, `make signoff` gave SIGNOFF PASS with 29 checks, the
 lock and the record included, and every project script passed (run 22), so
 release 1.1 still builds and signs off as before.
 
-**Release 1.2 is not signed off.** It is the patch set in `eco/rounding`
-applied to a copy of release 1.1's sources and a functional ECO on release
-1.1's routed database (`flow/eco_rounding.tcl`, `make signoff-rounding`), with
-its own configuration `signoff/prach_combiner_rounding.toml` (the same locked
-limits and a `[frozen]` table). Its figures come from run 23, the ECO of this
-commit's stage at d732ed9 and `signoff run` of that configuration. The verdict
-was SIGNOFF FAIL on two items; the hold miss stands in `signoff/pending`:
+**Release 1.2 is signed off by `signoff`, with project-script misses open.**
+It is commit 3a3babe: the patch set in `eco/rounding`, applied to a copy of
+release 1.1's sources, and a functional ECO on release 1.1's routed database
+(`flow/eco_rounding.tcl`), with its own configuration
+`signoff/prach_combiner_rounding.toml` (the same locked limits, a `[frozen]`
+table and size goals). The commits after it change only records, documents,
+the pending list and the folder of the scan summary. Its figures come from
+run 24 (`runs/r24_release_1_2.rst`): `make rounding-eco` with that commit's
+stage, then `make signoff-rounding` on its database. `signoff run --release`
+of the configuration gave SIGNOFF PASS with 30 checks, `frozen` and the
+record included. The sign-off inside `make signoff-rounding`, run just before,
+read SIGNOFF FAIL only on two rows of `signoff/pending` left from run 23,
+under which nothing failed any more; they were removed.
 
-- hold at FF, -1.1 ps on one release 1.1 path into bank 4's SRAM, made faster
-  by a rerouted neighbour (the stage's own hold mend missed it, see the record);
-- `[frozen]`: the exception `eco_*` matched no change (added cells need none).
-  Ports, pins, pin order, outline, placement and clock tree were unchanged.
-  With the pattern removed from the list, `signoff run --only frozen` passed
-  (7 of 7 items) on the ECO database, so this item is no longer pending; a
-  full sign-off has not run since.
+Open, and listed in `signoff/pending`:
 
-Also open for release 1.2: the routed utilization is 54.1%, over 52% + 2
-(the die is release 1.1's); `make views` and `signoff run --release` were not
-run on its database; the change of the drain multiplexer's select has had no
-design review of its own; `make signoff-rounding` has not run from a clean
-checkout in one invocation.
+- the routed utilization of release 1.2 is 54.1%, over 52% + 2 (the die is
+  release 1.1's, and the ECO adds 1,707 cells net);
+- the project's clock report measures 83.1 ps of pairwise `core_clk` skew
+  for release 1.2 at SS, over 80 ps: no tree cell changed, but the new wires
+  in the centre channel add coupling to the tree's nets, and the router
+  rerouted 6 of its 1,510 nets;
+- the Liberty views of both releases are optimistic against flat timing, by
+  up to 26.3 ps (release 1.1) and 26.6 ps (release 1.2), because they leave
+  out the OCV derate.
 
-| Target (specification) | Release 1.1 (run 19, = run 20) | Release 1.2 (run 23) | Source |
+`make signoff-rounding` has not run from a clean checkout; it took release
+1.1's checkpoints and the ECO's database as they were in the same build
+folder.
+
+| Target (specification) | Release 1.1 (run 19, = run 20) | Release 1.2 (run 24) | Source |
 | --- | --- | --- | --- |
 | Sustained rate, 480 cycles per repetition | 475.3 | 475.3 | signoff bench |
 | One-section occasions, 480 | 477.2 | 477.2 | signoff bench |
@@ -64,19 +72,20 @@ checkout in one invocation.
 | Mutants 85% of 30, 70% of 20 control | 90% / 85% | 90% / 85% | signoff mutants |
 | Outline 32,000 to 34,000 um2 | 33,786 um2 | 33,786 um2 (frozen) | signoff size |
 | Utilization 52% +/- 2 | 53.6% | 54.1%, **missed** | signoff, `scripts/check_floorplan.tcl` |
-| Setup, func SS / TT / FF | +18.6 / +107.3 / +112.3 ps | +8.8 / +107.3 / +112.3 ps | signoff slack |
-| Hold, func SS / TT / FF | +16.3 / +8.7 / +1.9 ps | +20.6 / +11.1 / **-1.1** ps | signoff slack |
-| `shift`, setup SS / hold FF | +563.2 / +1.9 ps | +563.2 / **-1.1** ps | signoff slack |
-| `core_clk` skew 80 ps, pairs with CRPR | 74.5 ps SS, 58.1 ps FF | signoff's figure 64.9 ps (55.5 in run 19); project report not finished | `scripts/clock_report.tcl` |
-| `core_clk` insertion 350 ps | 317.0 ps | tree unchanged (frozen) | same |
-| Lane window, every bit at SS and FF | setup 103.0, hold 89.3 ps | lane report PASS at SS and FF | `make lane-report` |
-| Static IR drop 3% | 0.93% | 0.98% (6.9 mV) | signoff ir |
+| Setup, func SS / TT / FF | +18.6 / +107.3 / +112.3 ps | +10.2 / +107.3 / +112.3 ps | signoff slack |
+| Hold, func SS / TT / FF | +16.3 / +8.7 / +1.9 ps | +17.5 / +9.0 / +1.3 ps | signoff slack |
+| `shift`, setup SS / hold FF | +563.2 / +1.9 ps | +563.2 / +1.3 ps | signoff slack |
+| `core_clk` skew 80 ps, pairs with CRPR | 74.5 ps SS, 58.1 ps FF | **83.1 ps SS**, 63.0 ps FF | `scripts/clock_report.tcl` |
+| `core_clk` insertion 350 ps | 317.0 ps | 332.9 ps (tree cells unchanged) | same |
+| Lane window, every bit at SS and FF | setup 103.0, hold 89.3 ps | setup 103.0, hold 89.3 ps | `make lane-report` |
+| Static IR drop 3% | 0.93% | 0.98% (6.8 mV) | signoff ir |
 | Power | 100.2 mW | 101.1 mW | signoff power |
-| DRC and LVS | pass (72 of 357 windows) | pass | signoff drc, lvs |
-| ECO size | - | 2,615 added, 908 removed, 10,682 nets rerouted, 0 moved | signoff frozen, goals |
-| Credit round trip, block share 5.9 ns | 5.05 ns at SS (run 19) | same paths, not measured | `make credit-trip` |
-| Liberty views against flat timing, 2 ps | **fail**: up to 26.3 ps optimistic (run 19's views) | views not written | `make liberty-check` |
-| Scan chains, shift, reset simulation | pass (runs 19, 22) | scan check PASS and reset simulation of the patched RTL PASS; shift simulation, netlist reset simulation, clock and gate reports and the floorplan check not finished at landing | `make scan-check`, `scan-sim`, `reset-sim` |
+| DRC and LVS | pass (72 of 357 windows) | pass (72 of 357 windows) | signoff drc, lvs |
+| ECO size | - | 2,615 added, 908 removed, 10,687 nets rerouted, 0 moved | signoff frozen, goals |
+| Credit round trip, block share 5.9 ns | 5.05 ns at SS (run 19) | 5.05 ns at SS (run 24, `make rounding-boundary`) | `make credit-trip` |
+| Liberty views against flat timing, 2 ps | **fail**: up to 26.3 ps optimistic (run 19's views) | **fail**: up to 26.6 ps optimistic (run 24's views, `make rounding-boundary`) | `make liberty-check` |
+| Scan chains, shift, reset simulation | pass (runs 19, 22) | scan check, shift simulation, reset simulation of the patched RTL and of the ECO netlist pass | `make scan-check`, `scan-sim`, `reset-sim` |
+| Hand-off views, each read back | 13 views (run 19) | 13 views (run 24, `make rounding-views`) | `make views` |
 
 Figures that rest on the SRAM's typical-only timing view are estimates. The
 Liberty views miss the 5% OCV derate on most arcs (`doc/integration.rst`,
@@ -99,7 +108,9 @@ to a copy (`make rounding-source`), runs the patched model's tests, checks the
 patched vectors, runs the reset simulation on the patched RTL and the bench,
 coverage and mutants of `signoff/prach_combiner_rounding.toml`, and shows the
 patched bench's `arith` and `vectors` runs failing on release 1.1's RTL
-(`make rounding-bench-bad`). Beside these checks it runs the flow
+(`make rounding-bench-bad`), and proves that each bank's slot register selects
+the drain words of release 1.1 (`make rounding-select-proof`, with a bad input
+in `rounding-select-proof-bad`). Beside these checks it runs the flow
 through global placement, then `signoff run --early`, the floorplan check
 (`scripts/check_floorplan.tcl`) and the scan check (`scripts/check_scan.tcl`)
 on the global placement.
@@ -117,13 +128,20 @@ routed netlist, the clock report on the extracted layout and
 `scripts/check_floorplan.tcl` on the routed layout. It fails if any of them
 fails. Add `SIGNOFF_FLAGS=--record` to write `runs/signoff.csv`.
 
-Release 1.2: `make signoff-rounding` takes release 1.1's database (built as
-by `make signoff`, or as it is where its inputs are unchanged), runs the ECO
-(`make rounding-eco`), checks the committed `[frozen]` exceptions
-(`make rounding-cells`), runs `signoff run` of the release 1.2 configuration,
-the patched model and vectors and the project's scripts on the ECO database
-(`make rounding-scripts`). Hand-off views of it: `make views
-BUILD=build/rounding/prach_combiner`.
+Release 1.2, which took 43 minutes for the ECO and about 75 for the rest in
+run 24:
+
+    make signoff-rounding NUM_CORES=8 PYTHON=<a Python 3 with pytest>
+
+It takes release 1.1's database (built as by `make signoff`, or as it is
+where its inputs are unchanged), runs the ECO (`make rounding-eco`, pinned at
+7 threads), checks the committed `[frozen]` exceptions (`make
+rounding-cells`), runs `signoff run` of the release 1.2 configuration and
+`make worst-paths` on its reports, the patched model and vectors, the
+project's scripts on the ECO database (`make rounding-scripts`) and the
+hand-off views (`make rounding-views`, in
+`build/rounding/prach_combiner/views`). `make rounding-boundary` runs the
+Liberty and credit checks on the ECO's database and views.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`,
 `route`, `eco`, `finish`, `gds` (one checkpoint each under
@@ -159,7 +177,7 @@ off.
 | `tests/reset/` | the four-state reset bench, its Icarus syntax patch and the bad input |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, `flow.mk`, and release 1.2's ECO (`eco_rounding.tcl`, `eco_cone.py`, `rounding.mk`) |
-| `eco/rounding/` | release 1.2's patch set: RTL, model, bench and vectors |
+| `eco/rounding/` | release 1.2's patch set: RTL, model, bench and vectors; `proof/` holds the drain select proof |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs and the records of the runs that decided something |
