@@ -11,7 +11,9 @@ ROUND_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(
 
 # Threads of the ECO stage
 # The detailed router's result depends on its thread count, so the stage runs
-# at a fixed count whatever NUM_CORES release 1.1's stages take.
+# at a fixed count whatever NUM_CORES release 1.1's stages take. Two runs at
+# this count still parted after the first round's legalisation (run 24 and
+# its repeat), so compare a new run's figures with sign-off, not with run 24.
 ROUND_CORES := 7
 
 # Registers whose next state the patch changes

@@ -183,6 +183,23 @@ leaf net kept its wire but grew from 11.6 to 14.6 fF in extraction, as did
 most clock nets in the centre channel, where the new cones' wires now run
 beside them. Both misses stand in ``signoff/pending``.
 
+Repeat in a fresh clone
+-----------------------
+
+``make rounding-eco NUM_CORES=8`` ran again in a fresh clone of commit
+2f41886, from the same release 1.1 database. The patched copy and its
+synthesis were made anew, and the netlist equalled run 24's byte for byte.
+The stage then matched run 24 line for line through round 1's repair and
+legalisation, but its list of nets to reroute held 11,440 nets against run
+24's 11,441, and from there the two runs differ. The repeat met setup and
+hold at SS and FF after round 1 and stopped there, with the same 2,615 cells
+added and 908 removed, and the same list of exceptions. So the stage at 7
+threads does not repeat run 24 exactly on this machine, and the figures above
+belong to run 24's database. ``signoff run -j 14`` of the repeat's database in that clone
+gave SIGNOFF PASS with 29 checks (the lock had nothing to compare there), at
++2.8 ps of setup at SS and +0.8 ps of hold at FF, 10,712 nets rerouted and
+the same utilization (54.15%). Its project scripts were not run.
+
 Layout
 ------
 

@@ -61,7 +61,10 @@ Open, and listed in `signoff/pending`:
 
 `make signoff-rounding` has not run from a clean checkout; it took release
 1.1's checkpoints and the ECO's database as they were in the same build
-folder.
+folder. A repeat of `make rounding-eco` in a fresh clone made the same
+synthesis byte for byte but did not repeat run 24's routing exactly; its
+database also gave SIGNOFF PASS (29 checks, +2.8 ps of setup at SS, +0.8 ps
+of hold at FF), so the figures in the table belong to run 24's database.
 
 | Target (specification) | Release 1.1 (run 19, = run 20) | Release 1.2 (run 24) | Source |
 | --- | --- | --- | --- |
