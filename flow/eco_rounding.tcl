@@ -201,8 +201,16 @@ foreach cell $eco_cells {
 # A start net keeps its driver and wire, which repair may not touch, so the
 # new loads hang on a buffer beside the driver. The start net then gains one
 # short branch, and repair sizes and buffers the new part alone.
+# The start nets are taken in the order of their names. A net's handle
+# holds its address, so an order of handles changes from run to run, and
+# with it the buffer that each net gets and the order of the later routes.
 set isolation {}
-foreach net [lsort -unique [dict values $leaf_nets]] {
+set start_nets {}
+foreach net [dict values $leaf_nets] {
+  dict set start_nets [$net getName] $net
+}
+foreach net_name [lsort [dict keys $start_nets]] {
+  set net [dict get $start_nets $net_name]
   set loads {}
   set driver NULL
   foreach iterm [$net getITerms] {
