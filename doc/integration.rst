@@ -43,10 +43,10 @@ Release    Build                                                        Output r
 
 Hand-off carries release 1.2. ``make rounding-views`` writes its views into
 ``build/rounding/prach_combiner/views`` and reads each back (13 views in run
-24). Its clock tree has the cells of release 1.1, but the ECO's new wires
-load it, so it arrives 8 to 16 ps later than release 1.1's (insertion 332.9
-ps at SS in run 24, against 317.0 ps), and its pairwise skew at SS is 83.1
-ps, over the 80 ps target. Take the clock latency from release 1.2's own views.
+25, the release's build from a clean checkout). Its clock tree has the cells
+of release 1.1, but the ECO's new wires load it, so it arrives later than
+release 1.1's (insertion 330.2 ps at SS in run 25, against 317.0 ps), and its
+pairwise skew at SS is 82.8 ps, over the 80 ps target. Take the clock latency from release 1.2's own views.
 
 Outline and pins
 ================
@@ -610,6 +610,12 @@ clock path of the clock-to-output arcs. Until they carry it, time the block's
 boundary flat, with the routed netlist, its SPEF and the plain SDC of each
 mode, or take the differences above as margin on the view. In any case run
 one flat timing session at least once before you sign off the top.
+
+Release 1.2's views (run 25, the release's build from a clean checkout) fail
+the check the same way: ``make rounding-boundary`` found 22 of 30 group checks
+outside the tolerance, the worst ``m_axis_tready`` setup at SS with the view
+optimistic by 26.5 ps. The same ``make rounding-boundary`` measured release
+1.2's credit round trip share at SS as 5.05 ns on both lanes.
 
 ``make liberty-check-bad`` shortens the falling-edge setup of every lane B pin
 by 50 ps in a copy of the SS view, and passes only if the check fails with that

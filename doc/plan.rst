@@ -754,8 +754,10 @@ worst instance at SS in run 24 (bank 5's ``slot_q[4]`` to
 select to its 64 multiplexer cells, 105 ps in the AND-OR and 386 ps in the
 32-bit increment and saturation. With 33 ps of setup, 27.2 ps of uncertainty
 and 44 ps lost because the stream register's clock arrives earlier than the
-slot register's, 10.2 ps are left. This is the block's worst setup path in
-release 1.2, so any change in this cone must be judged against that margin.
+slot register's, 10.2 ps are left. In run 25, the release's build from a clean checkout, the
+same path from bank 5's ``slot_q[7]`` to ``stream1_data[39]`` has 9.5 ps. This
+is the block's worst setup path in release 1.2, so any change in this cone
+must be judged against that margin.
 
 Lane capture window
 -------------------

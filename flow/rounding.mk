@@ -11,9 +11,10 @@ ROUND_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(
 
 # Threads of the ECO stage
 # The detailed router's result depends on its thread count, so the stage runs
-# at a fixed count whatever NUM_CORES release 1.1's stages take. Two runs at
-# this count still parted after the first round's legalisation (run 24 and
-# its repeat), so compare a new run's figures with sign-off, not with run 24.
+# at a fixed count whatever NUM_CORES release 1.1's stages take. At this
+# count, two runs of the stage in two build folders wrote the same DEF and
+# netlist byte for byte (run 25), once the start nets were taken in the order
+# of their names.
 ROUND_CORES := 7
 
 # Registers whose next state the patch changes

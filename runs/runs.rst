@@ -31,6 +31,7 @@ Run  RTL         Stage reached       SS WNS (ps)  SS TNS (ps)  FF hold     Overf
 22   848fe42     sign-off (15)       +18.6        0            +1.9        0         0      17,686      r23_release_1_2.rst
 23   1.2 patch   ECO sign-off (16)   +8.8         0            -1.1        -         0      17,863      r23_release_1_2.rst
 24   1.2 patch   ECO sign-off (17)   +10.2        0            +1.3        -         0      17,863      r24_release_1_2.rst
+25   1.2 patch   clean build (18)    +9.5         0            +0.4        -         0      17,863      r25_clean_release_1_2.rst
 ===  ==========  ==================  ===========  ===========  ==========  ========  =====  ==========  ============================
 
 (1) The scan inputs of the two lane chains against the rising lane edge. The
@@ -108,3 +109,11 @@ and the renaming of repair cells fixed, in two rounds at the stage's pinned 7
 threads, then ``make signoff-rounding``. ``signoff run --release`` gave
 SIGNOFF PASS with 30 checks. The project's clock report (83.1 ps of pairwise
 skew at SS) and the routed utilization (54.1%) miss their targets.
+
+(18) ``make signoff-rounding`` in a fresh clone of commit d7f5b85 from an
+empty build folder: release 1.1 rebuilt byte for byte as run 20, then the
+ECO, whose DEF and netlist equalled a second run of the stage byte for byte.
+The first invocation's sign-off refused the flags passed to it, so the target
+ran again in the same clone on the current stages. SIGNOFF PASS; the
+project's clock report (82.8 ps of pairwise skew at SS) and the routed
+utilization (54.1%) miss their targets.

@@ -21,11 +21,11 @@ prach_combiner_rounding,core_area_um2,32989.4
 prach_combiner_rounding,die_area_um2,33785.5
 prach_combiner_rounding,excepted_endpoints,920
 prach_combiner_rounding,exceptions,34
-prach_combiner_rounding,hold_slack_ns,0.001293
+prach_combiner_rounding,hold_slack_ns,0.000374
 prach_combiner_rounding,max_delays_ns,13.9042
 prach_combiner_rounding,period_ns,0.9042
-prach_combiner_rounding,power_mw,101.092
-prach_combiner_rounding,setup_slack_ns,0.010191
+prach_combiner_rounding,power_mw,101.072
+prach_combiner_rounding,setup_slack_ns,0.009549
 prach_combiner_rounding,synth_cells,85846
 prach_combiner_rounding,timed_endpoints,47770
-prach_combiner_rounding,wire_length_um,630014
+prach_combiner_rounding,wire_length_um,628725

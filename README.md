@@ -9,9 +9,9 @@ drained onto a 64-bit AXI4-Stream master and cleared behind the drain. A
 528-bit downlink bus passes through on its own clock. The block is flat in
 ASAP7 with `core_clk` at 1105.92 MHz.
 
-![Release 1.2 routed design, cells coloured by unit, ECO cells in lime](runs/images/r24_final.png)
+![Release 1.2 routed design, cells coloured by unit, ECO cells in lime](runs/images/r25_final.png)
 
-The picture is release 1.2's final layout (run 24, `runs/r24_release_1_2.rst`),
+The picture is release 1.2's final layout (run 25, `runs/r25_clean_release_1_2.rst`),
 drawn by `scripts/layout_picture.py`. Every cell has the colour of its unit,
 found from the registers that it drives; the clock tree is grey, and the
 2,615 cells that the release 1.2 ECO added are lime. SRAMs are outlined in
@@ -30,43 +30,49 @@ convenience). `make signoff` of its RTL, constraints and flow gave SIGNOFF
 PASS in run 19 and again, from an empty build folder, in run 20; the release
 bars passed on run 19's build (`runs/release_1_1.rst`). At commit d732ed9, on
 run 20's checkpoints, `make signoff` gave SIGNOFF PASS with 29 checks, the
-lock and the record included, and every project script passed (run 22), so
-release 1.1 still builds and signs off as before.
+lock and the record included, and every project script passed (run 22). In
+run 25, at commit d7f5b85 from an empty build folder, release 1.1's stages
+wrote run 20's DEF and routed netlist again byte for byte, and `signoff run
+--release` of its configuration on that database gave SIGNOFF PASS with 28
+checks, so release 1.1 still builds and signs off as before.
 
 **Release 1.2 is signed off by `signoff`, with project-script misses open.**
-It is commit 3a3babe: the patch set in `eco/rounding`, applied to a copy of
+It is commit d7f5b85: the patch set in `eco/rounding`, applied to a copy of
 release 1.1's sources, and a functional ECO on release 1.1's routed database
 (`flow/eco_rounding.tcl`), with its own configuration
 `signoff/prach_combiner_rounding.toml` (the same locked limits, a `[frozen]`
 table and size goals). The commits after it change only records, documents,
-the pending list and the folder of the scan summary. Its figures come from
-run 24 (`runs/r24_release_1_2.rst`): `make rounding-eco` with that commit's
-stage, then `make signoff-rounding` on its database. `signoff run --release`
-of the configuration gave SIGNOFF PASS with 30 checks, `frozen` and the
-record included. The sign-off inside `make signoff-rounding`, run just before,
-read SIGNOFF FAIL only on two rows of `signoff/pending` left from run 23,
-under which nothing failed any more; they were removed.
+the pending list and a comment. Its figures come from run 25
+(`runs/r25_clean_release_1_2.rst`): `make signoff-rounding` in a fresh clone
+of that commit from an empty build folder. It rebuilt release 1.1 byte for
+byte as run 20 (DEF, netlist and SPEF), ran the ECO, and gave SIGNOFF PASS
+with 28 checks; `signoff run --release` of the configuration on the same
+database gave SIGNOFF PASS with 29 checks, the record compared. The first
+invocation's sign-off refused the flags it was given (`--release` with
+`--record`), so the target ran a second time in the same clone, where it
+took every stage up to the GDS as current and ran the sign-off, scripts and
+views. That run exited with an error, as it must, because two project
+scripts miss their targets (below); every other script passed. A second run of the ECO stage, in another
+build folder, wrote the same DEF and netlist byte for byte; run 24 and its
+repeat had parted because the stage took its start nets in the order of
+their handles, which commit d7f5b85 fixes.
 
 Open, and listed in `signoff/pending`:
 
-- the routed utilization of release 1.2 is 54.1%, over 52% + 2 (the die is
-  release 1.1's, and the ECO adds 1,707 cells net);
-- the project's clock report measures 83.1 ps of pairwise `core_clk` skew
+- the routed utilization of release 1.2 is 54.1% (54.15%), over 52% + 2 (the
+  die is release 1.1's, and the ECO adds 1,707 cells net);
+- the project's clock report measures 82.8 ps of pairwise `core_clk` skew
   for release 1.2 at SS, over 80 ps: no tree cell changed, but the new wires
-  in the centre channel add coupling to the tree's nets, and the router
-  rerouted 6 of its 1,510 nets;
+  in the centre channel add coupling to the tree's nets (measured in run 24);
 - the Liberty views of both releases are optimistic against flat timing, by
-  up to 26.3 ps (release 1.1) and 26.6 ps (release 1.2), because they leave
+  up to 26.3 ps (release 1.1) and 26.5 ps (release 1.2), because they leave
   out the OCV derate.
 
-`make signoff-rounding` has not run from a clean checkout; it took release
-1.1's checkpoints and the ECO's database as they were in the same build
-folder. A repeat of `make rounding-eco` in a fresh clone made the same
-synthesis byte for byte but did not repeat run 24's routing exactly; its
-database also gave SIGNOFF PASS (29 checks, +2.8 ps of setup at SS, +0.8 ps
-of hold at FF), so the figures in the table belong to run 24's database.
+Watch: release 1.2's worst FF hold path, release 1.1's path from bank 4's
+`sum_q[16]` into its SRAM, has +0.4 ps, against +1.9 ps for release 1.1's
+worst.
 
-| Target (specification) | Release 1.1 (run 19, = run 20) | Release 1.2 (run 24) | Source |
+| Target (specification) | Release 1.1 (run 19, = run 20) | Release 1.2 (run 25) | Source |
 | --- | --- | --- | --- |
 | Sustained rate, 480 cycles per repetition | 475.3 | 475.3 | signoff bench |
 | One-section occasions, 480 | 477.2 | 477.2 | signoff bench |
@@ -74,21 +80,21 @@ of hold at FF), so the figures in the table belong to run 24's database.
 | Coverage 90% lines and branches | 100% / 100% | 100% / 100% | signoff coverage |
 | Mutants 85% of 30, 70% of 20 control | 90% / 85% | 90% / 85% | signoff mutants |
 | Outline 32,000 to 34,000 um2 | 33,786 um2 | 33,786 um2 (frozen) | signoff size |
-| Utilization 52% +/- 2 | 53.6% | 54.1%, **missed** | signoff, `scripts/check_floorplan.tcl` |
-| Setup, func SS / TT / FF | +18.6 / +107.3 / +112.3 ps | +10.2 / +107.3 / +112.3 ps | signoff slack |
-| Hold, func SS / TT / FF | +16.3 / +8.7 / +1.9 ps | +17.5 / +9.0 / +1.3 ps | signoff slack |
-| `shift`, setup SS / hold FF | +563.2 / +1.9 ps | +563.2 / +1.3 ps | signoff slack |
-| `core_clk` skew 80 ps, pairs with CRPR | 74.5 ps SS, 58.1 ps FF | **83.1 ps SS**, 63.0 ps FF | `scripts/clock_report.tcl` |
-| `core_clk` insertion 350 ps | 317.0 ps | 332.9 ps (tree cells unchanged) | same |
+| Utilization 52% +/- 2 | 53.6% | 54.1% (54.15%), **missed** | signoff, `scripts/check_floorplan.tcl` |
+| Setup, func SS / TT / FF | +18.6 / +107.3 / +112.3 ps | +9.5 / +107.3 / +112.3 ps | signoff slack |
+| Hold, func SS / TT / FF | +16.3 / +8.7 / +1.9 ps | +19.5 / +10.8 / +0.4 ps | signoff slack |
+| `shift`, setup SS / hold FF | +563.2 / +1.9 ps | +563.2 / +0.4 ps | signoff slack |
+| `core_clk` skew 80 ps, pairs with CRPR | 74.5 ps SS, 58.1 ps FF | **82.8 ps SS**, 63.1 ps FF | `scripts/clock_report.tcl` |
+| `core_clk` insertion 350 ps | 317.0 ps | 330.2 ps (tree cells unchanged) | same |
 | Lane window, every bit at SS and FF | setup 103.0, hold 89.3 ps | setup 103.0, hold 89.3 ps | `make lane-report` |
-| Static IR drop 3% | 0.93% | 0.98% (6.8 mV) | signoff ir |
+| Static IR drop 3% | 0.93% | 0.97% (6.8 mV) | signoff ir |
 | Power | 100.2 mW | 101.1 mW | signoff power |
 | DRC and LVS | pass (72 of 357 windows) | pass (72 of 357 windows) | signoff drc, lvs |
-| ECO size | - | 2,615 added, 908 removed, 10,687 nets rerouted, 0 moved | signoff frozen, goals |
-| Credit round trip, block share 5.9 ns | 5.05 ns at SS (run 19) | 5.05 ns at SS (run 24, `make rounding-boundary`) | `make credit-trip` |
-| Liberty views against flat timing, 2 ps | **fail**: up to 26.3 ps optimistic (run 19's views) | **fail**: up to 26.6 ps optimistic (run 24's views, `make rounding-boundary`) | `make liberty-check` |
+| ECO size | - | 2,615 added, 908 removed, 10,700 nets rerouted, 0 moved | signoff frozen, goals |
+| Credit round trip, block share 5.9 ns | 5.05 ns at SS (run 19) | 5.05 ns at SS (run 25, `make rounding-boundary`) | `make credit-trip` |
+| Liberty views against flat timing, 2 ps | **fail**: up to 26.3 ps optimistic (run 19's views) | **fail**: up to 26.5 ps optimistic (run 25's views, `make rounding-boundary`) | `make liberty-check` |
 | Scan chains, shift, reset simulation | pass (runs 19, 22) | scan check, shift simulation, reset simulation of the patched RTL and of the ECO netlist pass | `make scan-check`, `scan-sim`, `reset-sim` |
-| Hand-off views, each read back | 13 views (run 19) | 13 views (run 24, `make rounding-views`) | `make views` |
+| Hand-off views, each read back | 13 views (run 19) | 13 views (run 25, `make rounding-views`) | `make views` |
 
 Figures that rest on the SRAM's typical-only timing view are estimates. The
 Liberty views miss the 5% OCV derate on most arcs (`doc/integration.rst`,
@@ -131,8 +137,9 @@ routed netlist, the clock report on the extracted layout and
 `scripts/check_floorplan.tcl` on the routed layout. It fails if any of them
 fails. Add `SIGNOFF_FLAGS=--record` to write `runs/signoff.csv`.
 
-Release 1.2, which took 43 minutes for the ECO and about 75 for the rest in
-run 24:
+Release 1.2, which took 3 h 12 min in run 25 from an empty build folder
+(release 1.1's stages 76 min at 8 threads, the ECO and its GDS 51 min, then
+sign-off 25 min at 11 threads and the scripts and views 40 min):
 
     make signoff-rounding NUM_CORES=8 PYTHON=<a Python 3 with pytest>
 
@@ -144,7 +151,10 @@ rounding-cells`), runs `signoff run` of the release 1.2 configuration and
 project's scripts on the ECO database (`make rounding-scripts`) and the
 hand-off views (`make rounding-views`, in
 `build/rounding/prach_combiner/views`). `make rounding-boundary` runs the
-Liberty and credit checks on the ECO's database and views.
+Liberty and credit checks on the ECO's database and views. Add
+`SIGNOFF_FLAGS=--record` to write the figures to `runs/signoff.csv`; run
+`signoff run signoff/prach_combiner_rounding.toml --release` on its own
+afterwards, since `signoff` refuses `--release` and `--record` together.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`,
 `route`, `eco`, `finish`, `gds` (one checkpoint each under
