@@ -54,7 +54,7 @@ ci-rounding:
 	$(MAKE) rounding-select-proof rounding-select-proof-bad
 
 ci-checks:
-	$(MAKE) check-generated model reset-sim reset-sim-bad bench
+	$(MAKE) check-generated model reset-sim reset-sim-bad bench eco-reports-bad
 
 ci-flow:
 	$(MAKE) gpl early check-floorplan

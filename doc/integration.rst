@@ -529,8 +529,9 @@ the tool that consumes it.
        VSS straps on M7, for floorplanning and routing your top.
    * - ``prach_combiner_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - Timing models of the functional mode, one per corner, each written in a timer session of its own from that
-       corner's SPEF. They are written without the SDC's driving cell and input load, so that the top adds its own.
-       They do not carry the whole 5% OCV derate and are optimistic (see `Liberty views against flat timing`_).
+       corner's SPEF. They are written without the SDC's driving cell and port loads, so that the top adds its own.
+       They carry the block's OCV derate, so you must not derate the block's instance again (see `OCV derate in the
+       Liberty views`_).
    * - ``prach_combiner.v``
      - The block's cells as placed, fill, taps and other physical-only cells included, for flat timing with the
        SPEF and for LVS.
@@ -555,18 +556,82 @@ with ``prach_combiner`` as its only top cell, and the lane report must hold
 every row. ``make views-bad`` shows each of these readbacks rejecting a bad
 input.
 
+OCV derate in the Liberty views
+-------------------------------
+
+The block is signed off with on-chip variation in its functional constraints.
+Cell and net delays are derated to 0.95 early and 1.05 late, and the SRAM to
+0.90 and 1.10 in its delays and to 1.10 in its setup and hold. The Liberty
+views carry this derate. ``write_timing_model`` leaves every derate out, so
+``make views`` writes each corner's model without it and then times the same
+arcs again in flat timing of the routed block with the derate, in the same
+timer session and on the same SPEF:
+
+=====================  =========================================================================
+Arc of the view        Value
+=====================  =========================================================================
+input setup and hold   the model's value, shifted by the difference that the derate makes to the
+                       setup or hold that the pin needs in flat timing (setup takes the late
+                       derate on the data path and the early one on the capture clock, hold the
+                       reverse)
+clock to output        the latest flat arrival at the pin, late derated, at each of the table's
+                       seven loads from 1.44 to 92.16 fF
+clock tree path        the earliest clock arrival at a register, early derated, and the latest,
+                       late derated
+=====================  =========================================================================
+
+Each value is taken for a rising and a falling pin on its own. Without the
+derate, the model's setup, hold and clock tree arcs agree with flat timing to
+0.001 ps, and the writer stops when one of them is off by more than 0.5 ps or
+when an arc and a flat figure lack a counterpart. The model's own
+clock-to-output figures are not used, because it counts the wire from the
+block's output buffer to its pin as a capacitance alone, which leaves out
+part of the wire's delay, and it would count the SDC's output load into every
+index. The index of each table is the total load, the pin's capacitance (that
+wire) included, so each entry holds the flat arrival at the external load that
+makes up that total. The pin capacitances and the transition tables are the
+model's. The header of each view says that it is generated and by which
+scripts. The TT view is written in the same way at TT with the same derates,
+and no flat check covers it.
+
+Because the view holds the block's derate, do not derate the block's instance
+again. Apply your own derate to your cells and nets, the nets to the block's
+pins included, and then set the instance back to 1.0 (``u_prach_combiner``
+stands for your instance):
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_delay 1.0 [get_cells u_prach_combiner]
+   set_timing_derate -late -cell_delay 1.0 [get_cells u_prach_combiner]
+
+A global ``-cell_delay`` derate scales the clock-to-output arcs of the
+instance, and a 5% late derate would add about 23 ps to ``m_axis_tvalid`` at
+SS. The setup and hold arcs are timing checks, which only
+a ``-cell_check`` derate moves, so if your top derates checks, exempt the
+instance from that as well. Time the top with propagated clocks, because with
+an ideal clock the timer takes the view's clock tree path out of every
+clock-to-output arc.
+
+Liberty holds one delay for each clock-to-output arc, so the view gives its
+late figure to hold checks too. A hold check at your registers on the block's
+outputs therefore sees a clock-to-output that is later than the block's
+earliest, by up to 45.3 ps at FF (``rxb_ready``, 306.1 ps late against
+260.8 ps early, measured flat on run 25's release 1.2 database). The earliest
+clock-to-output at FF is 96.8 ps (``scan_out[7]``), so this matters only where
+your capture clock arrives that much later than the block's.
+
 Liberty views against flat timing
 ---------------------------------
 
 ``make liberty-check`` compares the Liberty views with flat timing of the
 routed database at SS and at FF, in one timer session a corner and side. Both
-sides read that corner's SPEF and the constraints that the views are written
-from (the functional SDC without its port drivers and input loads). The view
-is timed as the only cell of a wrapper with the block's ports, without a
-derate of its own. For every input the check takes the setup and hold that
-the pin needs around its clock edge at the block's pin, and for every output
-the latest arrival after the launching edge into 4 fF. It compares each
-group's worst pin and every pin on its own.
+sides read that corner's SPEF and the functional SDC without its port drivers
+and input loads, with its 4 fF on every output. The view is timed as the only
+cell of a wrapper with the block's ports, without a derate of its own, as your
+top times it. For every input the check takes the setup and hold that the pin
+needs around its clock edge at the block's pin, and for every output the
+latest arrival after the launching edge into 4 fF. It compares each group's
+worst pin and every pin on its own.
 
 The tolerance is 2 ps. The view's constraints are single values at the same
 ideal input slew as the flat run, and linear interpolation in its load tables
@@ -575,51 +640,43 @@ with it well inside 2 ps. The driving cell of the clock port, which
 ``write_timing_model`` would count into every arc, plays no part, because
 both sides leave it out.
 
-Run 19's views (release 1.1) fail the check. Every group is optimistic, by up
-to 26.3 ps. The table gives the worst pin of each group in ps, the view's
-figure first:
+The views written without the derate failed the check. Every group was
+optimistic, by up to 26.3 ps for release 1.1 (run 19, and the same on run 20's
+database) and 26.5 ps for release 1.2 (run 25), both at ``m_axis_tready``
+setup at SS. The views of run 20's release 1.1 database and of run 25's
+release 1.2 database, rebuilt with the derate, pass at SS and FF. The table
+gives the largest difference at a single pin of each group, the view's figure
+less the flat one, in ps, for the views without and with the derate:
 
-=====================  =======================  ================  ================
-Group                  Check                    SS, view / flat   FF, view / flat
-=====================  =======================  ================  ================
-lane A in              setup, rising edge       17.9 / 20.2       7.1 / 8.4
-lane A in              hold, rising edge        20.5 / 23.0       17.1 / 18.6
-lane A in              setup, falling edge      19.9 / 22.3       8.4 / 9.7
-lane A in              hold, falling edge       33.1 / 35.4       22.4 / 23.9
-lane B in              setup, rising edge       20.3 / 22.6       8.4 / 9.8
-lane B in              hold, rising edge        17.7 / 20.1       14.8 / 16.3
-lane B in              setup, falling edge      22.7 / 25.0       10.4 / 11.7
-lane B in              hold, falling edge       30.3 / 32.5       19.8 / 21.2
-``m_axis_tready``      setup                    152.2 / 178.5     61.9 / 78.2
-``m_axis_tready``      hold                     117.2 / 133.0     95.1 / 105.5
-``m_axis`` outputs     clock to output          438.8 / 448.5     258.0 / 265.4
-credits and ready      clock to output          495.2 / 509.7     294.6 / 303.6
-pass-through in        setup                    42.9 / 59.1       -25.8 / -16.0
-pass-through in        hold                     57.2 / 69.8       71.7 / 80.6
-pass-through out       clock to output          318.6 / 323.0     200.7 / 205.7
-=====================  =======================  ================  ================
+==================  ===================  =============  ============  =============  ============
+Group               Check                1.1 SS         1.1 FF        1.2 SS         1.2 FF
+==================  ===================  =============  ============  =============  ============
+lane A in           setup, rising edge   -2.3 / 0.00    -1.5 / 0.00   -2.3 / 0.00    -1.5 / 0.00
+lane A in           hold, rising edge    -2.6 / 0.00    -1.6 / 0.00   -2.6 / 0.00    -1.6 / 0.00
+lane A in           setup, falling edge  -2.4 / 0.00    -1.5 / 0.00   -2.4 / 0.00    -1.5 / 0.00
+lane A in           hold, falling edge   -2.4 / 0.00    -1.5 / 0.00   -2.4 / 0.00    -1.5 / 0.00
+lane B in           setup, rising edge   -2.3 / 0.00    -1.4 / 0.00   -2.3 / 0.00    -1.4 / 0.00
+lane B in           hold, rising edge    -2.5 / 0.00    -1.5 / 0.00   -2.5 / 0.00    -1.5 / 0.00
+lane B in           setup, falling edge  -2.3 / 0.00    -1.4 / 0.00   -2.3 / 0.00    -1.4 / 0.00
+lane B in           hold, falling edge   -2.4 / 0.00    -1.5 / 0.00   -2.4 / 0.00    -1.5 / 0.00
+``m_axis_tready``   setup                -26.3 / 0.00   -16.3 / 0.00  -26.5 / 0.00   -16.5 / 0.00
+``m_axis_tready``   hold                 -15.8 / 0.00   -10.3 / 0.00  -16.5 / 0.00   -10.8 / 0.00
+``m_axis`` outputs  clock to output      -10.5 / -0.03  -7.4 / -0.01  -10.7 / -0.03  -7.5 / -0.01
+credits and ready   clock to output      -14.5 / -0.07  -9.3 / -0.03  -14.9 / -0.07  -9.5 / -0.03
+pass-through in     setup                -16.2 / 0.00   -9.8 / 0.00   -16.1 / 0.00   -9.8 / 0.00
+pass-through in     hold                 -14.7 / 0.00   -9.9 / 0.00   -14.7 / 0.00   -9.8 / 0.00
+pass-through out    clock to output      -4.3 / -0.11   -4.9 / -0.11  -4.3 / -0.11   -4.9 / -0.11
+==================  ===================  =============  ============  =============  ============
 
 The lane groups are 19 pins each, the credits and ready
 (``rxa_credit``, ``rxa_ready``, ``rxb_credit``, ``rxb_ready``) 4, the
-``m_axis`` outputs 82 and each pass-through group 528. The difference at
-single pins reaches 26.3 ps at SS (``m_axis_tready`` setup) and 16.3 ps at FF.
-A flat session at SS with the derates removed agreed with the SS view to
-within 0.001 ps on every input and gave every output 9.8 to 11.9 ps earlier
-than the view. The views therefore leave out the 5% OCV derate, except on the
-clock path of the clock-to-output arcs. Until they carry it, time the block's
-boundary flat, with the routed netlist, its SPEF and the plain SDC of each
-mode, or take the differences above as margin on the view. In any case run
-one flat timing session at least once before you sign off the top.
-
-Release 1.2's views (run 25, the release's build from a clean checkout) fail
-the check the same way: ``make rounding-boundary`` found 22 of 30 group checks
-outside the tolerance, the worst ``m_axis_tready`` setup at SS with the view
-optimistic by 26.5 ps. The same ``make rounding-boundary`` measured release
-1.2's credit round trip share at SS as 5.05 ns on both lanes.
+``m_axis`` outputs 82 and each pass-through group 528. ``make
+rounding-boundary`` also measured release 1.2's credit round trip share at SS
+on run 25's database as 5.05 ns on both lanes.
 
 ``make liberty-check-bad`` shortens the falling-edge setup of every lane B pin
 by 50 ps in a copy of the SS view, and passes only if the check fails with that
-group as the worst, 52.3 ps optimistic (run 19).
+group as the worst, 50.0 ps optimistic (views of run 20's database).
 
 Open items
 ==========
@@ -662,7 +719,7 @@ These were not measured or not checked on run 19's database:
   the metal and vias to the cells' pins,
 * antennas, because the kit has no antenna rules.
 
-The Liberty views fail ``make liberty-check`` on run 19's database, because
-they are optimistic by up to 26.3 ps against flat timing (see `Liberty views
-against flat timing`_). The credit round trip is measured (see `Lane
-credits`_).
+The Liberty views of run 19 failed ``make liberty-check``, optimistic by up to
+26.3 ps against flat timing, because they left out the OCV derate. Rebuilt
+with the derate from run 20's database, they pass (see `Liberty views against
+flat timing`_). The credit round trip is measured (see `Lane credits`_).

@@ -30,7 +30,7 @@ ROUND_RENAMED := round_shift=u_output.shift_q \
   $(shell $(PYTHON) -c 'print(" ".join(f"u_accumulator.bank_slot[{8 * b + k}]=u_accumulator.g_bank[{b}].u_bank_unit.slot_q[{k}]" for b in range(8) for k in range(8)))')
 
 .PHONY: rounding-source rounding-cells rounding-reset-sim rounding-model rounding-generated rounding-bench rounding-synth rounding-eco \
-  rounding-gds rounding-scripts rounding-views rounding-boundary signoff-rounding
+  rounding-gds rounding-scripts rounding-views rounding-boundary rounding-reports eco-reports-bad signoff-rounding
 
 # Copy the sources and apply the patches
 # The copy is made in a scratch folder and synchronised by content, so that a
@@ -80,6 +80,14 @@ $(ROUND_SYNTH)/1_synth.v: $(ROUND_RTL_COPY) flow/synth.tcl $(LIB_STAMP)
 	BUILD=$(ROUND_SYNTH) RTL_FILES="$(ROUND_RTL)" yosys -c flow/synth.tcl -l $(ROUND_SYNTH)/logs/1_synth.log > /dev/null
 	grep -A60 'Chip area' $(ROUND_SYNTH)/reports/synth_stat.txt | head -5
 
+# The log check of the stages, but for errors of one message that the stage
+# catches and answers (the router's DRT-1231). An error that the stage does
+# not catch also ends it with a line "Error:".
+define check_log_except
+	! grep -E 'STA-(0337|0338|0339|0340|0341|0342|0343|0344|0345|0346|0347|0348|0349|0350|0351|0352|0353|0354|0355|0356|0357|0358|0359|0360|0361|0362|0363|0364|0365|0366|0367|0368|0369|0370|0371|0372)' $(1)
+	! grep -E '^\[ERROR|^Error' $(1) | grep -v '^\[ERROR $(2)\]'
+endef
+
 # Bring the changed cones into release 1.1's final database, reroute and repair
 rounding-eco: $(ROUND_BUILD)/6_final.odb
 $(ROUND_BUILD)/6_final.odb: flow/eco_rounding.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/6_final.odb $(ROUND_SYNTH)/1_synth.v \
@@ -91,7 +99,7 @@ $(ROUND_BUILD)/6_final.odb: flow/eco_rounding.tcl flow/common.tcl $(FUNC_SDC) $(
 	BUILD=$(ROUND_BUILD) ECO_START=$(BUILD)/6_final.odb ECO_NETLIST=$(ROUND_SYNTH)/1_synth.v NUM_CORES=$(ROUND_CORES) \
 	  ECO_REGISTERS="$(ROUND_REGISTERS)" ECO_RENAMED="$(ROUND_RENAMED)" openroad -no_init -exit -threads $(ROUND_CORES) \
 	  flow/eco_rounding.tcl 2>&1 | tee $(ROUND_BUILD)/logs/eco_rounding.log
-	$(call check_log,$(ROUND_BUILD)/logs/eco_rounding.log)
+	$(call check_log_except,$(ROUND_BUILD)/logs/eco_rounding.log,DRT-1231)
 	test -f $@
 
 rounding-gds: $(ROUND_BUILD)/6_final.gds
@@ -133,6 +141,25 @@ rounding-boundary: $(ROUND_BUILD)/6_final.gds
 	$(ROUND_MAKE) credit-trip || status=1; \
 	exit $$status
 
+# Tree nets' capacitance and the FF hold of rerouted start paths, against release 1.1
+ROUND_HOLD := $(ROUND_DIR)/hold
+rounding-reports: $(ROUND_BUILD)/6_final.gds
+	mkdir -p $(ROUND_HOLD) $(ROUND_BUILD)/reports
+	$(PYTHON) scripts/clock_net_caps.py --def $(ROUND_BUILD)/6_final.def $(BUILD)/6_final_ss.spef \
+	  $(ROUND_BUILD)/6_final_ss.spef | tee $(ROUND_BUILD)/reports/clock_net_caps.txt
+	HOLD_CORNER=ff HOLD_BOUND=20 HOLD_ODB=$(BUILD)/6_final.odb HOLD_SPEF=$(BUILD)/6_final_ff.spef \
+	  HOLD_OUT=$(ROUND_HOLD)/start_ff.txt BUILD=$(ROUND_HOLD) $(OPENROAD) scripts/hold_endpoints.tcl 2>&1 \
+	  | tee $(ROUND_HOLD)/start_ff.log | grep '^hold_endpoints:'
+	HOLD_CORNER=ff HOLD_BOUND=20 HOLD_ODB=$(ROUND_BUILD)/6_final.odb HOLD_SPEF=$(ROUND_BUILD)/6_final_ff.spef \
+	  HOLD_REROUTED=$(ROUND_BUILD)/eco_rounding_rerouted.txt HOLD_OUT=$(ROUND_HOLD)/eco_ff.txt BUILD=$(ROUND_HOLD) \
+	  $(OPENROAD) scripts/hold_endpoints.tcl 2>&1 | tee $(ROUND_HOLD)/eco_ff.log | grep '^hold_endpoints:'
+	$(PYTHON) scripts/hold_compare.py --skip eco_ $(ROUND_HOLD)/start_ff.txt $(ROUND_HOLD)/eco_ff.txt \
+	  | tee $(ROUND_BUILD)/reports/hold_compare.txt
+
+# Both reports on small inputs, where each bad one must fail
+eco-reports-bad:
+	PYTHON=$(PYTHON) sh tests/eco_reports/bad_inputs.sh
+
 # Release 1.2 from a clean checkout: release 1.1's database, the ECO, its sign-off and the scripts
 # Release 1.1's stages run as in make signoff, or are taken as they are where
 # their inputs are unchanged. Its own sign-off is make signoff.
@@ -145,6 +172,7 @@ signoff-rounding: $(BUILD)/6_final.gds
 	$(MAKE) rounding-model rounding-generated || status=1; \
 	$(MAKE) rounding-scripts || status=1; \
 	$(MAKE) rounding-views || status=1; \
+	$(MAKE) rounding-reports || status=1; \
 	exit $$status
 
 # Release 1.2's bench, model and vectors on release 1.1's RTL

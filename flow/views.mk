@@ -55,12 +55,17 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_logic.v &: flow/views.tcl flow/common.
 	test -s $(VIEWS)/$(DESIGN).lef
 	test -s $(VIEWS)/$(DESIGN)_logic.v
 
-# Write the functional timing model of one corner, one session a corner
-$(VIEWS)/$(DESIGN)_%.lib: flow/views.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/6_final.odb $(BUILD)/6_final_%.spef \
-    $(LIB_STAMP) $(TT_LIB_STAMP)
+# Write the functional timing model of one corner, one session a corner,
+# and fold the OCV derate into its arcs
+$(VIEWS)/$(DESIGN)_%.lib: flow/views.tcl flow/common.tcl scripts/fold_derate.py $(FUNC_SDC) $(BUILD)/6_final.odb \
+    $(BUILD)/6_final_%.spef $(LIB_STAMP) $(TT_LIB_STAMP)
 	mkdir -p $(LOGS)
 	VIEW_STEP=model VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_model_$*.log
 	$(call check_log,$(LOGS)/views_model_$*.log)
+	$(PYTHON) scripts/fold_derate.py $(VIEWS_WORK)/$(DESIGN)_$*_model.lib $(VIEWS_WORK)/derate_$*.txt \
+	  $(VIEWS_WORK)/$(DESIGN)_$*.lib --source "$(BUILD)/6_final.odb with 6_final_$*.spef" \
+	  | tee -a $(LOGS)/views_model_$*.log
+	mv $(VIEWS_WORK)/$(DESIGN)_$*.lib $@
 	test -s $@
 
 # Write the constraints of one mode as plain SDC

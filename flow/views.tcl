@@ -52,20 +52,25 @@ if {$step eq "extract"} {
 }
 
 # Timing model of the functional mode at one corner
+# write_timing_model leaves out every derate, so the model's arcs are then
+# measured again in flat timing with the derate of the functional constraints
+# and scripts/fold_derate.py writes them into the view.
 if {$step eq "model"} {
   set corner [lindex $corners 0]
   read_spef $build/6_final_$corner.spef
 
-  # Drop the port drivers and input loads from the functional constraints.
+  # Drop the port drivers and loads from the functional constraints.
   # write_timing_model counts the driving cell into every arc from an input
-  # (about 25 ps, which hides hold at the top) and the input load into the pin
-  # capacitance. The top sets its own drivers and wires.
+  # (about 25 ps, which hides hold at the top), the input load into the pin
+  # capacitance and the output load into every index of its load tables. The
+  # top sets its own drivers and wires.
   set handle [open $::env(FUNC_SDC)]
   set text [read $handle]
   close $handle
   if {[regsub -all -line {^\s*set_driving_cell\s.*\[all_inputs\]\s*$} $text {} text] != 1
-      || [regsub -all -line {^\s*set_load\s.*\[all_inputs\]\s*$} $text {} text] != 1} {
-    puts "views: FAIL, $::env(FUNC_SDC) has no single set_driving_cell and set_load line for all inputs"
+      || [regsub -all -line {^\s*set_load\s.*\[all_inputs\]\s*$} $text {} text] != 1
+      || [regsub -all -line {^\s*set_load\s.*\[all_outputs\]\s*$} $text {} text] != 1} {
+    puts "views: FAIL, $::env(FUNC_SDC) has no single set_driving_cell and set_load line for all inputs and set_load line for all outputs"
     exit 1
   }
   set model_sdc $work/func_model_$corner.sdc
@@ -74,7 +79,7 @@ if {$step eq "model"} {
   close $handle
   read_sdc $model_sdc
 
-  set model $work/${design}_$corner.lib
+  set model $work/${design}_${corner}_model.lib
   write_timing_model -library_name ${design}_$corner -cell_name $design $model
 
   # Turn the supply pins into pg_pins
@@ -96,8 +101,133 @@ if {$step eq "model"} {
   set handle [open $model w]
   puts -nonewline $handle $text
   close $handle
-  file rename -force $model $views/${design}_$corner.lib
-  puts "views: wrote $views/${design}_$corner.lib"
+  puts "views: wrote $model"
+
+  # Loads of the output tables
+  set templates [regexp -all -inline {lu_table_template\(\w+\)\s*\{[^\}]*index_1\("([^"]+)"\)} $text]
+  if {[llength $templates] != 2} {
+    puts "views: FAIL, $model has [expr {[llength $templates] / 2}] load table templates, not one"
+    exit 1
+  }
+  set loads [split [string map {" " ""} [lindex $templates 1]] ,]
+
+  proc clock_pin {clock} {
+    return [get_full_name [lindex [get_property $clock sources] 0]]
+  }
+
+  proc keep {name key value {side max}} {
+    upvar $name found
+    if {[dict exists $found $key]} {
+      set value [tcl::mathfunc::$side $value [dict get $found $key]]
+    }
+    dict set found $key $value
+  }
+
+  # Setup and hold that each input needs around a clock edge at the block's pin
+  # and the earliest and latest clock arrival at a register, as
+  # write_timing_model defines them
+  proc input_arcs {} {
+    set found {}
+    # Each transition at the pins is searched on its own, because the
+    # reconvergent paths of the other one can fill an endpoint's path count.
+    foreach {delay from} {max -rise_from max -fall_from min -rise_from min -fall_from} {
+      set ends [find_timing_paths $from [all_inputs -no_clocks] -path_delay $delay -group_path_count 10000000 \
+        -endpoint_path_count 4 -unique_paths_to_endpoint]
+      foreach end $ends {
+        if {![$end is_check] && ![$end is_path_delay]} continue
+        set start [lindex [get_property $end points] 0]
+        set pin [get_full_name [get_property $start pin]]
+        regexp {^\S+ \S+ ([v^])} [$start tag] -> mark
+        set transition [expr {$mark eq "^" ? "rise" : "fall"}]
+        # A path end gives seconds and a path point's property gives ps
+        set data [expr {[$end data_arrival_time] * 1e12 - [get_property $start arrival]}]
+        set margin [expr {[$end margin] * 1e12}]
+        set insertion [expr {[$end target_clk_delay] * 1e12}]
+        set edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
+        if {$delay eq "max"} {
+          set type setup_$edge
+          set value [expr {$data + $margin - $insertion}]
+        } else {
+          set type hold_$edge
+          set value [expr {$insertion + $margin - $data}]
+        }
+        keep found [list $pin [clock_pin [$end target_clk]] $type $transition] $value
+      }
+    }
+
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    foreach pin [sta::all_registers -clock_pins] {
+      set vertex [lindex [$pin vertices] 0]
+      foreach side {min max} {
+        foreach edge {rise fall} {
+          set paths [$vertex path_iterator $edge $side]
+          while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop} [$path tag] -> clock mark]} continue
+            set clock [sta::find_clock $clock]
+            set source [expr {$mark eq "^" ? "rise" : "fall"}]
+            set value [expr {([$path arrival] - [$clock time $source]) * 1e12}]
+            keep found [list [clock_pin $clock] ${side}_clock_tree_path $source] $value $side
+          }
+          $paths finish
+        }
+      }
+    }
+    return $found
+  }
+
+  # Latest arrival at each output after the launching clock edge at its pin
+  proc output_arcs {} {
+    set found {}
+    foreach to {-rise_to -fall_to} {
+      set ends [find_timing_paths $to [all_outputs] -path_delay max -group_path_count 10000000 \
+        -endpoint_path_count 4 -unique_paths_to_endpoint]
+      foreach end $ends {
+        set pin [get_full_name [get_property $end endpoint]]
+        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [[$end path] tag] -> clock mark]} {
+          puts "views: FAIL, path to $pin has no launching clock edge"
+          exit 1
+        }
+        set clock [sta::find_clock $clock]
+        set value [expr {([$end data_arrival_time] - [$clock time [expr {$mark eq "^" ? "rise" : "fall"}]]) * 1e12}]
+        set type [expr {$mark eq "^" ? "rising_edge" : "falling_edge"}]
+        set transition [expr {[$end end_transition] eq "^" ? "rise" : "fall"}]
+        keep found [list $pin [clock_pin $clock] $type $transition] $value
+      }
+    }
+    return $found
+  }
+
+  # Measure the arcs in flat timing with the derate
+  # The reduced parasitics keep the output load that they were first timed
+  # with, so the parasitics are read again at each load of the tables.
+  set figures $work/derate_$corner.txt
+  set handle [open $figures w]
+  puts $handle "# $design $corner, flat figures in ps"
+  set derated [input_arcs]
+  foreach load $loads {
+    set_load $load [all_outputs]
+    read_spef $build/6_final_$corner.spef
+    dict for {key value} [output_arcs] {
+      puts $handle [format "table %s %s %.5f" [join $key] $load $value]
+    }
+    puts "views: timed the outputs at $load fF"
+  }
+
+  # Measure the inputs and clocks again without the derate
+  # fold_derate.py compares these with write_timing_model's arcs.
+  unset_timing_derate
+  set plain [input_arcs]
+  dict for {key value} $derated {
+    if {![dict exists $plain $key]} {
+      puts "views: FAIL, $key has a figure with the derate and none without"
+      exit 1
+    }
+    puts $handle [format "arc %s %.5f %.5f" [join $key] $value [dict get $plain $key]]
+  }
+  close $handle
+  puts "views: wrote [dict size $derated] input and clock arcs and the outputs at [llength $loads] loads to $figures"
 }
 
 # Plain constraints of one mode
