@@ -8,7 +8,6 @@ set netlist $::env(ECO_NETLIST)
 set registers $::env(ECO_REGISTERS)
 set renamed $::env(ECO_RENAMED)
 set prefix eco_
-set isolation_master BUFx2_ASAP7_75t_L
 
 # Write the cones of the changed registers from the patched netlist
 set cone_file $build/eco_cone.tcl
@@ -26,52 +25,6 @@ source $cone_file
 load_stage $start
 set block [ord::get_db_block]
 remove_fillers
-
-# Extract parasitics and read them at each corner
-# As in release 1.1's ECO, each wire is copied and put back after extraction,
-# because the detailed router breaks on the wires that extraction rewrites.
-# The extraction also notes each clock net's capacitance in fF.
-define_process_corner -ext_model_index 0 X
-proc extract_wires {spef} {
-  set block [ord::get_db_block]
-  set wires {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set copy [odb::dbWire_create $block]
-      $copy append $wire
-      lappend wires $net $copy
-    }
-  }
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  set caps {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-      dict set caps [$net getName] [expr {[$net getTotalCapacitance] + [$net getTotalCouplingCap]}]
-    }
-  }
-  if {$spef ne ""} {
-    write_spef $spef
-  }
-  foreach {net copy} $wires {
-    $net destroyParasitics
-    odb::dbWire_destroy [$net getWire]
-    $copy attach $net
-  }
-  return $caps
-}
-proc extract_corners {spef} {
-  set caps [extract_wires $spef]
-  estimate_parasitics -placement
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
-  return $caps
-}
-
-# Note the clock nets' capacitance of the start
-set start_clock_caps [extract_wires ""]
-puts "eco_rounding: [dict size $start_clock_caps] clock nets, [format %.1f [tcl::mathop::+ {*}[dict values $start_clock_caps]]] fF at the start"
 
 # Read release 1.1's extracted parasitics over a placement estimate
 # New nets keep the estimate until the first extraction of this stage.
@@ -204,24 +157,6 @@ foreach leaf $eco_leaves {
   }
 }
 
-# Note the setup slack of every load on the leaf nets before the edit
-# A start net that keeps start loads drives its new loads directly only where
-# those loads have at least this slack at SS, which covers the delay of the
-# added branch on the weakest driver.
-set direct_slack 75.0
-set load_slack {}
-foreach net [dict values $leaf_nets] {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} continue
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set slack [get_property $pin slack_max]
-    if {$slack eq "INF"} {
-      set slack 1e30
-    }
-    dict set load_slack [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $slack
-  }
-}
-
 # Create the cone's cells and nets
 # Each cell keeps its synthesised name behind the prefix.
 set db [ord::get_db]
@@ -261,6 +196,50 @@ foreach cell $eco_cells {
   }
   lappend new_cells $inst
 }
+
+# Drive the new cones from each start net through a buffer of their own
+# A start net keeps its driver and wire, which repair may not touch, so the
+# new loads hang on a buffer beside the driver. The start net then gains one
+# short branch, and repair sizes and buffers the new part alone.
+# The start nets are taken in the order of their names. A net's handle
+# holds its address, so an order of handles changes from run to run, and
+# with it the buffer that each net gets and the order of the later routes.
+set isolation {}
+set start_nets {}
+foreach net [dict values $leaf_nets] {
+  dict set start_nets [$net getName] $net
+}
+foreach net_name [lsort [dict keys $start_nets]] {
+  set net [dict get $start_nets $net_name]
+  set loads {}
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {![dict exists $start_cells [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    } elseif {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {![llength $loads]} continue
+  if {$driver eq "NULL"} {
+    error "eco_rounding: start net [$net getName] has no driving cell"
+  }
+  set index [llength $isolation]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] ${prefix}isolation_$index]
+  set output [odb::dbNet_create $block ${prefix}isolation_net_$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend isolation $buffer
+  lappend new_cells $buffer
+  dict set new_nets isolation_$index $output
+}
+puts "eco_rounding: [llength $isolation] start nets drive the new cones through a buffer"
 
 # Move each register's D input to its new cone
 set root_nets {}
@@ -312,91 +291,6 @@ foreach name [dict keys $swept_nets] {
   }
 }
 puts "eco_rounding: swept [llength $removed] dead cells and $empty_nets empty nets"
-
-# Hang the new loads of a start net on a buffer beside its driver
-# A load is new where its cell is new or its pin joined the net in the edit.
-proc isolate {net} {
-  global block db prefix isolation isolation_master start_cells load_slack new_cells new_nets
-  set loads {}
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      set driver [$iterm getInst]
-    } elseif {![dict exists $start_cells [[$iterm getInst] getName]]
-        || ![dict exists $load_slack [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]} {
-      lappend loads $iterm
-    }
-  }
-  if {$driver eq "NULL" || ![llength $loads]} {
-    error "eco_rounding: start net [$net getName] has no driving cell or no new load"
-  }
-  set index [llength $isolation]
-  set buffer [odb::dbInst_create $block [$db findMaster $isolation_master] ${prefix}isolation_$index]
-  set output [odb::dbNet_create $block ${prefix}isolation_net_$index]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  $buffer setLocation {*}[$driver getLocation]
-  $buffer setPlacementStatus PLACED
-  lappend isolation $buffer
-  lappend new_cells $buffer
-  dict set new_nets isolation_$index $output
-  return $buffer
-}
-
-# Drive the new cones from each start net
-# A start net whose start loads all went with the old cones drives its new
-# loads directly, and repair may buffer them behind the kept driver. A start
-# net that keeps start loads drives its new loads directly too where those
-# loads had at least 75 ps of setup slack before the edit, but stays kept
-# from repair, since the resizer stops (RSZ-3006) when a buffer that it
-# inserts would take a kept load. Such a shared net gets a buffer after any
-# round whose extraction finds it over the slew limit or under 20 ps at a
-# load. Any other start net hangs its new loads on a buffer at once.
-# The start nets are taken in the order of their names. A net's handle
-# holds its address, so an order of handles changes from run to run, and
-# with it the buffer that each net gets and the order of the later routes.
-set isolation {}
-set direct_nets {}
-set start_nets {}
-foreach net [dict values $leaf_nets] {
-  dict set start_nets [$net getName] $net
-}
-foreach net_name [lsort [dict keys $start_nets]] {
-  set net [dict get $start_nets $net_name]
-  set new_loads 0
-  set kept_loads [llength [$net getBTerms]]
-  set worst_slack [expr {$kept_loads ? -1e30 : 1e30}]
-  foreach iterm [$net getITerms] {
-    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    if {[$iterm getIoType] eq "OUTPUT"} continue
-    if {[dict exists $start_cells [[$iterm getInst] getName]]} {
-      incr kept_loads
-    }
-    if {![dict exists $start_cells [[$iterm getInst] getName]] || ![dict exists $load_slack $pin_name]} {
-      incr new_loads
-    } else {
-      set worst_slack [expr {min($worst_slack, [dict get $load_slack $pin_name])}]
-    }
-  }
-  if {!$new_loads} continue
-  if {!$kept_loads} {
-    dict set direct_nets $net_name free
-  } elseif {$worst_slack >= $direct_slack} {
-    dict set direct_nets $net_name shared
-  } else {
-    isolate $net
-  }
-}
-set shared 0
-foreach kind [dict values $direct_nets] {
-  incr shared [expr {$kind eq "shared"}]
-}
-puts "eco_rounding: [llength $isolation] start nets drive the new cones through a buffer,\
-  [expr {[dict size $direct_nets] - $shared}] directly alone and $shared directly beside start loads"
 
 # Place each new cell at the mean of the cells that it connects
 # Cone cells start at the mean of their placed neighbours and move in a few
@@ -539,9 +433,10 @@ report_corners eco_placed $reports/eco_rounding_placed.txt
 # Keep every start cell and net as it is
 # Repair then sizes the new cells and buffers the nets that they drive, so
 # that no start cell is moved, resized or removed but those of the old cones,
-# and paths of the start alone are left as release 1.1 signed them off. A
-# start net whose only loads are new is left free, so that repair can buffer
-# them behind the kept driver.
+# and paths of the start alone are left as release 1.1 signed them off. A net
+# of the start that now also feeds new cells is kept too, because the
+# resizer fails (RSZ-3006) where it would buffer a net whose driver it may
+# not touch.
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
     $inst setDoNotTouch 1
@@ -553,8 +448,7 @@ foreach net [dict values $new_nets] {
 }
 set kept_nets {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $new_net_names [$net getName]]
-      || ([dict exists $direct_nets [$net getName]] && [dict get $direct_nets [$net getName]] eq "free")} continue
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $new_net_names [$net getName]]} continue
   $net setDoNotTouch 1
   lappend kept_nets $net
 }
@@ -574,6 +468,34 @@ proc unroute {names} {
     incr count
   }
   return $count
+}
+
+# Extract parasitics and read them at each corner
+# As in release 1.1's ECO, each wire is copied and put back after extraction,
+# because the detailed router breaks on the wires that extraction rewrites.
+define_process_corner -ext_model_index 0 X
+proc extract_corners {spef} {
+  set block [ord::get_db_block]
+  set wires {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set copy [odb::dbWire_create $block]
+      $copy append $wire
+      lappend wires $net $copy
+    }
+  }
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  foreach {net copy} $wires {
+    $net destroyParasitics
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+  }
+  estimate_parasitics -placement
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
 }
 
 # Count the pins over their slew limit at each corner
@@ -602,85 +524,8 @@ proc report_slew {stage} {
 # The first round places and repairs the new cones on a placement estimate of
 # their nets. Each later round repairs against the extraction of the round
 # before it, as release 1.1's ECO does.
-set max_rounds 4
+set max_rounds 3
 set rerouted_nets {}
-
-# Space the tree nets that the new wires load
-# A tree net whose extracted capacitance grew by more than 0.5 fF over the
-# start's gets a double-spacing rule and is rerouted in the next round, so
-# that the new wires beside it move off. The tree was routed with no rule, so
-# each new wire beside it adds coupling, and the bank clocks arrive late
-# against their registers. The rule covers M4 to M7, where the tree runs,
-# and leaves M1 to M3 at their own spacing, because a doubled spacing at a
-# register's clock pin took the access points of its other pins (DRT-1231).
-# Find the shared start nets that limit a path
-# Repair may not touch a shared net, so one with a pin over the slew limit at
-# either corner, or with a load under 20 ps of setup slack, hangs its new
-# loads on a buffer in the next round.
-set shared_margin 20.0
-set isolate_pending {}
-proc find_limiting_shared {round} {
-  global block direct_nets isolate_pending shared_margin reports corners
-  set slew_pins {}
-  foreach corner $corners {
-    set channel [open $reports/eco_rounding_after_${round}_slew_$corner.rpt]
-    foreach line [split [read $channel] \n] {
-      if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
-        dict set slew_pins [string map {\\ {}} $pin] 1
-      }
-    }
-    close $channel
-  }
-  foreach name [lsort [dict keys $direct_nets]] {
-    if {[dict get $direct_nets $name] ne "shared"} continue
-    set net [$block findNet $name]
-    set reason ""
-    foreach iterm [$net getITerms] {
-      set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      if {[dict exists $slew_pins [string map {\\ {}} $pin]]} {
-        set reason "$pin is over the slew limit"
-        break
-      }
-      if {[$iterm getIoType] eq "OUTPUT"} continue
-      set slack [get_property [get_pins $pin] slack_max]
-      if {$slack ne "INF" && $slack < $shared_margin} {
-        set reason [format "%s has %.1f ps of setup slack" $pin $slack]
-        break
-      }
-    }
-    if {$reason ne ""} {
-      dict set direct_nets $name isolated
-      lappend isolate_pending $name
-      puts "eco_rounding: shared net $name gets a buffer in the next round, $reason"
-    }
-  }
-  puts "eco_rounding: [llength $isolate_pending] shared nets get a buffer in the next round"
-}
-
-set tree_margin 0.5
-set tree_rule NULL
-set tree_spaced {}
-set tree_pending {}
-proc space_tree_nets {caps} {
-  global block tree_margin tree_rule tree_spaced tree_pending start_clock_caps
-  set grown 0
-  foreach name [lsort [dict keys $caps]] {
-    if {![dict exists $start_clock_caps $name]} continue
-    set growth [expr {[dict get $caps $name] - [dict get $start_clock_caps $name]}]
-    if {$growth <= $tree_margin} continue
-    incr grown
-    if {[dict exists $tree_spaced $name]} continue
-    if {$tree_rule eq "NULL"} {
-      create_ndr -name eco_tree_spacing -spacing {M1:M3 *1 M4:M7 *2}
-      set tree_rule [$block findNonDefaultRule eco_tree_spacing]
-    }
-    [$block findNet $name] setNonDefaultRule $tree_rule
-    dict set tree_spaced $name 1
-    lappend tree_pending $name
-    puts [format "eco_rounding: tree net %s grew by %.2f fF, spaced and rerouted in the next round" $name $growth]
-  }
-  puts "eco_rounding: $grown tree nets over the start's capacitance by more than $tree_margin fF, [llength $tree_pending] newly spaced"
-}
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 for {set round 1} {$round <= $max_rounds} {incr round} {
   puts "eco_rounding: round $round"
@@ -735,43 +580,6 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
     puts "eco_rounding: $mended start endpoints mended for hold with a delay cell"
   }
-
-  # Buffer the shared nets found in the last round
-  # The timer's own insertion keeps the parasitics in step with the netlist,
-  # which an edit of the database alone does not (EST-0104). The net and any
-  # kept load are released for the insertion alone, as for a delay cell.
-  set buffered 0
-  foreach name $isolate_pending {
-    set net [$block findNet $name]
-    set pins {}
-    set released {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        lassign [$iterm getAvgXY] found x y
-      } elseif {![dict exists $start_cells [$inst getName]] || ![dict exists $load_slack $pin_name]} {
-        lappend pins [get_pins $pin_name]
-        if {[$inst isDoNotTouch]} {
-          $inst setDoNotTouch 0
-          lappend released $inst
-        }
-      }
-    }
-    $net setDoNotTouch 0
-    insert_buffer -buffer_cell $isolation_master -load_pins $pins \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name ${prefix}isolation_${round}_${buffered}_ -net_name ${prefix}isolation_net_${round}_${buffered}_
-    $net setDoNotTouch 1
-    foreach inst $released {
-      $inst setDoNotTouch 1
-    }
-    incr buffered
-  }
-  if {$buffered} {
-    puts "eco_rounding: $buffered shared nets hang their new loads on a buffer"
-  }
-  set isolate_pending {}
 
   # Repair slew and capacitance, then setup at SS and hold at FF
   # The first round repairs on a placement estimate of the new nets, which
@@ -892,11 +700,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
   puts "eco_rounding: [llength $changed] new cells, [llength $moved] placed anew, [dict size $neighbours] beside them"
 
-  # Route the changed nets, and the tree nets spaced after the last round
-  foreach name $tree_pending {
-    dict set touched $name 1
-  }
-  set tree_pending {}
+  # Route the changed nets
   set rerouted [unroute [dict keys $touched]]
   foreach name [dict keys $touched] {
     if {$name ne "" && [$block findNet $name] ne "NULL"} {
@@ -905,32 +709,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
   puts "eco_rounding: $rerouted nets to reroute"
   global_route -end_incremental -congestion_report_file $reports/eco_rounding_congestion_$round.rpt
-
-  # Route in detail, again where the router finds a pin without access
-  # The router can stop on an untouched pin beside the round's changes
-  # (DRT-1231). That pin's net then loses its wires as well, and the router
-  # runs again.
-  set attempts 0
-  while 1 {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/eco_rounding_drc.rpt -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} break
-    if {[incr attempts] > 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
-      error $message
-    }
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL" || [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] eq "NULL"} {
-      error "eco_rounding: pin $pin_name without access is not in the database"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    puts "eco_rounding: $pin_name has no access point, routing its net [$net getName] again"
-    global_route -start_incremental
-    unroute [list [$net getName]]
-    dict set rerouted_nets [$net getName] 1
-    global_route -end_incremental -congestion_report_file $reports/eco_rounding_congestion_$round.rpt
-  }
+  detailed_route -output_drc $reports/eco_rounding_drc.rpt -verbose 1
   set violations [detailed_route_num_drvs]
   puts "eco_rounding: detailed route left $violations violations"
   if {$violations > 0} {
@@ -941,25 +720,20 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
 
   # Extract again, keep the round's database and check the round
-  set clock_caps [extract_corners $build/eco_rounding.spef]
-  space_tree_nets $clock_caps
+  extract_corners $build/eco_rounding.spef
   write_db $build/eco_rounding_round_$round.odb
   set results [report_corners eco_after_$round $reports/eco_rounding_timing_$round.txt]
   set slew_pins [report_slew after_$round]
-  find_limiting_shared $round
   set worst [tcl::mathfunc::min {*}[dict values $results]]
-  if {$worst >= 0.0 && $slew_pins == 0 && ![llength $tree_pending] && ![llength $isolate_pending]} {
-    puts "eco_rounding: round $round met setup and hold at SS and FF with no slew pin, no tree net to space and\
-      no shared net to buffer"
+  if {$worst >= 0.0 && $slew_pins == 0} {
+    puts "eco_rounding: round $round met setup and hold at SS and FF with no slew pin"
     break
   }
   if {$round == $max_rounds} {
-    puts "eco_rounding: round $round left a worst slack of $worst ps, $slew_pins slew pins,\
-      [llength $tree_pending] tree nets to space and [llength $isolate_pending] shared nets to buffer, and no round is left"
+    puts "eco_rounding: round $round left a worst slack of $worst ps and $slew_pins slew pins, and no round is left"
     break
   }
-  puts "eco_rounding: round $round left a worst slack of $worst ps, $slew_pins slew pins,\
-    [llength $tree_pending] tree nets to space and [llength $isolate_pending] shared nets to buffer, repairing again"
+  puts "eco_rounding: round $round left a worst slack of $worst ps and $slew_pins slew pins, repairing again"
 }
 
 # Name the repair's new cells and nets after the stage

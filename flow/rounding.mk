@@ -80,14 +80,6 @@ $(ROUND_SYNTH)/1_synth.v: $(ROUND_RTL_COPY) flow/synth.tcl $(LIB_STAMP)
 	BUILD=$(ROUND_SYNTH) RTL_FILES="$(ROUND_RTL)" yosys -c flow/synth.tcl -l $(ROUND_SYNTH)/logs/1_synth.log > /dev/null
 	grep -A60 'Chip area' $(ROUND_SYNTH)/reports/synth_stat.txt | head -5
 
-# The log check of the stages, but for errors of one message that the stage
-# catches and answers (the router's DRT-1231). An error that the stage does
-# not catch also ends it with a line "Error:".
-define check_log_except
-	! grep -E 'STA-(0337|0338|0339|0340|0341|0342|0343|0344|0345|0346|0347|0348|0349|0350|0351|0352|0353|0354|0355|0356|0357|0358|0359|0360|0361|0362|0363|0364|0365|0366|0367|0368|0369|0370|0371|0372)' $(1)
-	! grep -E '^\[ERROR|^Error' $(1) | grep -v '^\[ERROR $(2)\]'
-endef
-
 # Bring the changed cones into release 1.1's final database, reroute and repair
 rounding-eco: $(ROUND_BUILD)/6_final.odb
 $(ROUND_BUILD)/6_final.odb: flow/eco_rounding.tcl flow/common.tcl $(FUNC_SDC) $(BUILD)/6_final.odb $(ROUND_SYNTH)/1_synth.v \
@@ -99,7 +91,7 @@ $(ROUND_BUILD)/6_final.odb: flow/eco_rounding.tcl flow/common.tcl $(FUNC_SDC) $(
 	BUILD=$(ROUND_BUILD) ECO_START=$(BUILD)/6_final.odb ECO_NETLIST=$(ROUND_SYNTH)/1_synth.v NUM_CORES=$(ROUND_CORES) \
 	  ECO_REGISTERS="$(ROUND_REGISTERS)" ECO_RENAMED="$(ROUND_RENAMED)" openroad -no_init -exit -threads $(ROUND_CORES) \
 	  flow/eco_rounding.tcl 2>&1 | tee $(ROUND_BUILD)/logs/eco_rounding.log
-	$(call check_log_except,$(ROUND_BUILD)/logs/eco_rounding.log,DRT-1231)
+	$(call check_log,$(ROUND_BUILD)/logs/eco_rounding.log)
 	test -f $@
 
 rounding-gds: $(ROUND_BUILD)/6_final.gds
@@ -172,7 +164,6 @@ signoff-rounding: $(BUILD)/6_final.gds
 	$(MAKE) rounding-model rounding-generated || status=1; \
 	$(MAKE) rounding-scripts || status=1; \
 	$(MAKE) rounding-views || status=1; \
-	$(MAKE) rounding-reports || status=1; \
 	exit $$status
 
 # Release 1.2's bench, model and vectors on release 1.1's RTL

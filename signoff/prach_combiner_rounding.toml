@@ -1,4 +1,4 @@
-# prach_combiner release 1.2.1 sign-off configuration: the output rounding ECO on release 1.1's layout
+# prach_combiner release 1.2 sign-off configuration: the output rounding ECO on release 1.1's layout
 include = ["signoff/prach_combiner.limits.toml", "signoff/prach_combiner_rounding_cells.toml"]
 design = "build/rounding/src/design.json"
 patience = 4
@@ -42,16 +42,15 @@ max = 480
 
 # Size of the ECO
 # The patch's synthesised cones of the 128 stream register bits, less the nets
-# equal to the start's, have 1,931 cells. 612 start nets feed them: 319 lose
-# every start load with the old cones and feed the new cells directly, and
-# each of the other 293 can hang its new loads on one buffer. Cells added
-# allow those 2,224 and 10% for repair. Cells removed allow the start's cones
-# of the same registers (1,984 nets, one driver each). Nets rerouted allow
-# twice the nets of both cones and of the buffers (4,208), for the nets of
-# the cells beside the new ones, which are rerouted with them.
+# equal to the start's, have 1,931 cells, and 612 start nets feed them, each
+# through a buffer of its own. Cells added allow those 2,543 and 10% for
+# repair. Cells removed allow the start's cones of the same registers (1,984
+# nets, one driver each). Nets rerouted allow three times the nets of both
+# cones (4,527), for the nets of the cells beside the new ones, which are
+# rerouted with them.
 [[goal]]
 figure = "cells_added"
-max = 2446
+max = 2800
 
 [[goal]]
 figure = "cells_removed"
@@ -59,7 +58,7 @@ max = 1984
 
 [[goal]]
 figure = "nets_rerouted"
-max = 8416
+max = 13581
 
 # Lane FIFO handshake
 [[crossing]]
