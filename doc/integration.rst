@@ -48,6 +48,15 @@ of release 1.1, but the ECO's new wires load it, so it arrives later than
 release 1.1's (insertion 330.2 ps at SS in run 25, against 317.0 ps), and its
 pairwise skew at SS is 82.8 ps, over the 80 ps target. Take the clock latency from release 1.2's own views.
 
+Release 1.1's clock tree was routed with no spacing rule (``-apply_ndr none``
+in the clock tree stage), so every later ECO that routes new wires in the
+centre channel loads it. Release 1.2's ECO added up to 3.8 fF to a leaf net
+(bank 5's gated leaf, 11.6 to 15.4 fF) and 69 fF over the whole tree, and
+raised the pairwise skew at SS from 74.5 to 82.8 ps (run 25). A rework of that
+ECO measured the same growth after its first round (run 26). If you build the
+block again, route the tree with a double-spacing rule on M4 to M7 from the
+start, so that an ECO cannot add this coupling.
+
 Outline and pins
 ================
 

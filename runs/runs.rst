@@ -32,6 +32,8 @@ Run  RTL         Stage reached       SS WNS (ps)  SS TNS (ps)  FF hold     Overf
 23   1.2 patch   ECO sign-off (16)   +8.8         0            -1.1        -         0      17,863      r23_release_1_2.rst
 24   1.2 patch   ECO sign-off (17)   +10.2        0            +1.3        -         0      17,863      r24_release_1_2.rst
 25   1.2 patch   clean build (18)    +9.5         0            +0.4        -         0      17,863      r25_clean_release_1_2.rst
+26   1.2 patch   ECO trials (19)     -94.5        -4,761       0.0         -         -      17,780      r26_release_1_2_1_attempts.rst
+27   848fe42     finish (20)         +18.6        0            +1.9        0         0      17,686      r26_release_1_2_1_attempts.rst
 ===  ==========  ==================  ===========  ===========  ==========  ========  =====  ==========  ============================
 
 (1) The scan inputs of the two lane chains against the rising lane edge. The
@@ -117,3 +119,13 @@ The first invocation's sign-off refused the flags passed to it, so the target
 ran again in the same clone on the current stages. SIGNOFF PASS; the
 project's clock report (82.8 ps of pairwise skew at SS) and the routed
 utilization (54.1%) miss their targets.
+
+(19) Eight trials of a reworked release 1.2 ECO stage (release 1.2.1) on
+run 20's database, in a working folder. The row gives the first round after
+extraction, which trials D to H share; every trial stopped in its second
+round, so none reached sign-off.
+
+(20) Release 1.1 from an empty build folder in a fresh clone of commit
+2fa3b6d: the same synthesis, DEF and routed netlist as run 20 byte for byte,
+so the figures are run 20's. Its views were then written with the derate and
+passed ``make liberty-check``.

@@ -34,7 +34,11 @@ lock and the record included, and every project script passed (run 22). In
 run 25, at commit d7f5b85 from an empty build folder, release 1.1's stages
 wrote run 20's DEF and routed netlist again byte for byte, and `signoff run
 --release` of its configuration on that database gave SIGNOFF PASS with 28
-checks, so release 1.1 still builds and signs off as before.
+checks, so release 1.1 still builds and signs off as before. Run 27 built
+it once more from an empty build folder at commit 2fa3b6d, again equal to run
+20 byte for byte, and wrote its views with the current view writer at commit
+eb1bdaa: `make views` read back all 13 and `make liberty-check` passed at SS
+and FF (`runs/r26_release_1_2_1_attempts.rst`).
 
 **Release 1.2 is signed off by `signoff`, with project-script misses open.**
 It is commit d7f5b85: the patch set in `eco/rounding`, applied to a copy of
@@ -42,7 +46,11 @@ release 1.1's sources, and a functional ECO on release 1.1's routed database
 (`flow/eco_rounding.tcl`), with its own configuration
 `signoff/prach_combiner_rounding.toml` (the same locked limits, a `[frozen]`
 table and size goals). The commits after it change only records, documents,
-the pending list and a comment. Its figures come from run 25
+the pending list and a comment, except for three later changes: the view
+writer (commit eb1bdaa), whose Liberty views now carry the OCV derate, new
+report scripts, and one addition to the ECO stage, which now also writes the
+list of nets that it rerouted (commit 2cda2bc). That addition changes no
+database, but no ECO run has been made with it. Its figures come from run 25
 (`runs/r25_clean_release_1_2.rst`): `make signoff-rounding` in a fresh clone
 of that commit from an empty build folder. It rebuilt release 1.1 byte for
 byte as run 20 (DEF, netlist and SPEF), ran the ECO, and gave SIGNOFF PASS
@@ -57,16 +65,29 @@ build folder, wrote the same DEF and netlist byte for byte; run 24 and its
 repeat had parted because the stage took its start nets in the order of
 their handles, which commit d7f5b85 fixes.
 
+A release 1.2.1 was to close release 1.2's utilization and skew with a
+reworked ECO stage (feed most start nets directly instead of through 612
+buffers, double-space the tree nets that the new wires load). Eight trials
+(run 26) brought the routed utilization to 53.90% after a first round, but
+none finished its second round: the last four stopped with a pin without
+access point at a bank
+5 register (DRT-1231), whose cause was not found. Release 1.2.1 therefore has
+no database, the stage was returned to release 1.2's, and release 1.2 (commit
+d7f5b85) stays the ECO release. The record gives each trial and its outcome.
+
 Open, and listed in `signoff/pending`:
 
 - the routed utilization of release 1.2 is 54.1% (54.15%), over 52% + 2 (the
   die is release 1.1's, and the ECO adds 1,707 cells net);
 - the project's clock report measures 82.8 ps of pairwise `core_clk` skew
   for release 1.2 at SS, over 80 ps: no tree cell changed, but the new wires
-  in the centre channel add coupling to the tree's nets (measured in run 24);
-- the Liberty views of both releases are optimistic against flat timing, by
-  up to 26.3 ps (release 1.1) and 26.5 ps (release 1.2), because they leave
-  out the OCV derate.
+  in the centre channel add coupling to the tree's nets (39 tree nets grew by
+  more than 0.5 fF, bank 5's gated leaf net by 3.8 fF, runs 25 against 20).
+
+Closed since run 25: the Liberty views of both releases now carry the OCV
+derate and pass `make liberty-check` at SS and FF within 0.1 ps at every pin
+(release 1.1 on run 27's database, release 1.2 on a copy of run 25's); they
+were optimistic by up to 26.3 and 26.5 ps.
 
 Watch: release 1.2's worst FF hold path, release 1.1's path from bank 4's
 `sum_q[16]` into its SRAM, has +0.4 ps, against +1.9 ps for release 1.1's
@@ -92,14 +113,15 @@ worst.
 | DRC and LVS | pass (72 of 357 windows) | pass (72 of 357 windows) | signoff drc, lvs |
 | ECO size | - | 2,615 added, 908 removed, 10,700 nets rerouted, 0 moved | signoff frozen, goals |
 | Credit round trip, block share 5.9 ns | 5.05 ns at SS (run 19) | 5.05 ns at SS (run 25, `make rounding-boundary`) | `make credit-trip` |
-| Liberty views against flat timing, 2 ps | **fail**: up to 26.3 ps optimistic (run 19's views) | **fail**: up to 26.5 ps optimistic (run 25's views, `make rounding-boundary`) | `make liberty-check` |
+| Liberty views against flat timing, 2 ps | pass, within 0.1 ps at every pin (run 27's views) | pass, within 0.1 ps (views of run 25's database, commit eb1bdaa's writer) | `make liberty-check` |
 | Scan chains, shift, reset simulation | pass (runs 19, 22) | scan check, shift simulation, reset simulation of the patched RTL and of the ECO netlist pass | `make scan-check`, `scan-sim`, `reset-sim` |
 | Hand-off views, each read back | 13 views (run 19) | 13 views (run 25, `make rounding-views`) | `make views` |
 
 Figures that rest on the SRAM's typical-only timing view are estimates. The
-Liberty views miss the 5% OCV derate on most arcs (`doc/integration.rst`,
-Liberty views against flat timing); until they carry it, time the boundary
-flat or add the differences as margin. Not checked: DRC outside signoff's
+Liberty views carry the block's OCV derate, so the top must not derate the
+block's instance again, and their clock-to-output arcs hold the late figure,
+which a hold check at the top reads too (`doc/integration.rst`, OCV derate in
+the Liberty views). Not checked: DRC outside signoff's
 windows, LVS at device level, antennas (no rules in the kit).
 
 ## Using the repository
@@ -112,7 +134,8 @@ It runs three jobs side by side. The first regenerates the sine table and the be
 unchanged, runs the reference model's tests, runs the four-state reset
 simulation on the RTL and on a copy with one reset removed (which must fail),
 and runs `signoff run signoff/prach_combiner.toml --only
-lock,design,bench,coverage,mutants`. The second applies release 1.2's patches
+lock,design,bench,coverage,mutants` and the ECO reports' bad inputs (`make
+eco-reports-bad`). The second applies release 1.2's patches
 to a copy (`make rounding-source`), runs the patched model's tests, checks the
 patched vectors, runs the reset simulation on the patched RTL and the bench,
 coverage and mutants of `signoff/prach_combiner_rounding.toml`, and shows the
@@ -155,6 +178,12 @@ Liberty and credit checks on the ECO's database and views. Add
 `SIGNOFF_FLAGS=--record` to write the figures to `runs/signoff.csv`; run
 `signoff run signoff/prach_combiner_rounding.toml --release` on its own
 afterwards, since `signoff` refuses `--release` and `--record` together.
+`make rounding-reports` compares each clock net's extracted capacitance with
+release 1.1's (`scripts/clock_net_caps.py`) and the FF hold slack of the
+start endpoints whose worst path crosses a rerouted net
+(`scripts/hold_endpoints.tcl`, `scripts/hold_compare.py`); it needs the list
+of rerouted nets that the ECO stage writes. The Liberty views' model step
+takes about 6 minutes a corner at 4 threads.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`,
 `route`, `eco`, `finish`, `gds` (one checkpoint each under
@@ -186,7 +215,7 @@ off.
 | `model/`, `tests/model/` | the Python reference model and its tests |
 | `tests/cases/` | bench vectors, generated by `scripts/gen_cases.py` from the model |
 | `tests/scan/` | the scan shift bench |
-| `tests/views/`, `tests/clock/` | bad inputs for the view readbacks and the clock report |
+| `tests/views/`, `tests/clock/`, `tests/eco_reports/` | bad inputs for the view readbacks, the clock report and the ECO reports |
 | `tests/reset/` | the four-state reset bench, its Icarus syntax patch and the bad input |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, `flow.mk`, and release 1.2's ECO (`eco_rounding.tcl`, `eco_cone.py`, `rounding.mk`) |
