@@ -418,12 +418,19 @@ Reset           Clock         Minimum length      What you see when it is assert
 ``core_rst_n``  ``core_clk``  4 cycles (3.62 ns)  ``m_axis_tvalid``, both readies and both credits go to 0,
                                                   the tables and occasions are cleared, and both lanes drop
                                                   their pairs. After the release both slots are cleared
-                                                  (about 850 cycles) before either ready can rise.
-``rxa_rst_n``   ``rxa_clk``   4 cycles (8 ns)     ``rxa_ready`` falls and lane A drops its pairs. A section
-                                                  in progress ends as aborted, and its occasion's packet is
-                                                  flagged partial. After the release the handshake raises
-                                                  ``rxa_ready`` again, at least 32 core cycles after it fell.
-                                                  Lane B, the core and the pass-through go on.
+                                                  (about 850 cycles) before either ready can rise. With the
+                                                  lanes out of reset, both readies rise 860 to 870 core
+                                                  cycles after the release.
+``rxa_rst_n``   ``rxa_clk``   4 cycles (8 ns)     ``rxa_ready`` falls within 7 core cycles of the assertion,
+                                                  and it can rise and fall again in that time. Lane A drops
+                                                  its pairs, but a pair whose first word arrived before the
+                                                  assertion may still be written. A section in progress ends
+                                                  as aborted, and its occasion's packet is flagged partial.
+                                                  A data header that the block has not yet decided is
+                                                  withdrawn, and its occasion stays as it was. After the
+                                                  release, ``rxa_ready`` rises within 16 core cycles, or 40
+                                                  to 44 core cycles after it fell if that is later. Lane B,
+                                                  the core and the pass-through go on.
 ``rxb_rst_n``   ``rxb_clk``   4 cycles (8 ns)     as ``rxa_rst_n``, for lane B
 ``fab_rst_n``   ``fab_clk``   4 cycles (4 ns)     ``pt_out_ctrl`` goes to 0. The data bits keep passing, and
                                                   nothing outside the pass-through changes.
@@ -432,8 +439,9 @@ Reset           Clock         Minimum length      What you see when it is assert
 No order is required between the resets. At power-up, start the four clocks,
 assert all four resets, hold them for at least 8 ns (four lane cycles, the
 longest of the minimum lengths) and release them in any order. Your engine
-must send its first pair only after ``rxa_ready`` or ``rxb_ready`` rises, and
-the block drops the pairs that arrive earlier.
+must send its first pair only after ``rxa_ready`` or ``rxb_ready`` rises. The
+block drops the pairs that arrive earlier, except that it may write those that
+arrive in the last 3 ns before the rise.
 
 The four-state reset simulation ran on the RTL and on the routed netlist of
 run 19 with four release schedules. All four passed on both, with no control

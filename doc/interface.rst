@@ -241,7 +241,9 @@ free, the table says so.
    * - A section of a third occasion while both slots are open
      - It holds its lane until a slot frees, and the deadlines of the open
        occasions bound the wait. Sections of the open occasions are still
-       admitted from the other lane.
+       admitted from the other lane. An engine that keeps the two-occasion
+       rule (specification, Occasions) sends it only when one open occasion
+       is no longer in progress.
    * - A grouped occasion waits while ungrouped occasions are open
      - No other occasion opens while it waits, so it gets both slots as they
        free. Sections of the open occasions are still admitted.

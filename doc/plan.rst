@@ -139,7 +139,9 @@ one-cycle pulse on ``rxa_credit`` returns one. Every written entry returns
 exactly one credit when the parser reads it, framing-error pairs included.
 When ``rxa_ready`` falls the engine's credits are void. It must stop sending
 non-idle pairs within 8 ns, and the block drops every pair that arrives until
-the next rise.
+the next rise, except that it may write those that arrive in the last 3 ns
+before the rise. A credit pulse in the cycle after ``rxa_ready`` falls returns
+nothing.
 
 The handshake behind ``rxa_ready`` makes sure that the write side is already
 accepting when the engine sees the rise:
@@ -587,7 +589,12 @@ are still admitted. A section of a further occasion, when both slots are open,
 holds its lane until a slot frees. The deadlines of the open occasions bound
 that wait. The engine keeps at most two occasions in progress across both
 lanes (one if it is grouped), so that the sections that free a slot are never
-queued behind a held one.
+queued behind a held one. An occasion is in progress from the first section
+that the engine sends for it until the engine has sent all of its expected
+contributions. An occasion that will get fewer stays in progress until its
+deadline, counted from the open, has passed. With this rule, a section of a
+third occasion meets two open slots only when one open occasion is no longer
+in progress.
 
 Each packet carries three flags in ``m_axis_tuser``. Late means the record's
 deadline had passed when the drain started, which includes a drain whose last
@@ -601,7 +608,8 @@ Resets of one domain
 
 No port accepts a transfer while the logic behind it is in reset. A lane
 drops pairs while either its lane side or the core is in reset, and
-``rxa_ready`` is low until both are out of reset and the handshake is done.
+``rxa_ready``, once it has fallen as the table gives, stays low until both are
+out of reset and the handshake is done.
 ``m_axis_tvalid`` is 0 during and after a core reset until a packet is
 drained. The pass-through holds its control bits at 0 in both stages during a
 fab reset, and ``pt_out_ctrl`` reads 0.
@@ -615,12 +623,19 @@ Reset             Effect when asserted alone
                   see ``accept_req`` at 0 and drop every pair. After the release the
                   tracker clears subcarriers 0 to 838 of both slots on streams 0 and 1
                   with no output (about 850 cycles). Only then can a lane's handshake
-                  raise its ready.
+                  raise its ready. With the lanes out of reset, both readies rise 860 to
+                  870 core cycles after the release.
 ``rxa_rst_n``     The lane A side drops ``live`` and holds its write pointer at 0. The
                   core sees ``accept_ack`` fall, drops ``rxa_ready``, empties the read
                   side and aborts parser A's section, which completes as aborted. Then
-                  the handshake runs again. Lane B, the core and the pass-through go on
-                  undisturbed. ``rxb_rst_n`` acts the same way on lane B.
+                  the handshake runs again. ``rxa_ready`` falls within 7 core cycles of
+                  the assertion, and it can rise and fall again in that time. A pair
+                  whose first word arrived before the assertion may still be written. A
+                  data header that the tracker has not decided is withdrawn, and its
+                  occasion stays as it was. After the release, ``rxa_ready`` rises
+                  within 16 core cycles, or 40 to 44 core cycles after it fell if that
+                  is later. Lane B, the core and the pass-through go on undisturbed.
+                  ``rxb_rst_n`` acts the same way on lane B.
 ``fab_rst_n``     The 16 control bits of both pass-through stages go to 0. The data
                   bits are not reset, and nothing outside the pass-through changes.
 ================  =====================================================================
