@@ -9,7 +9,7 @@ PYTHON ?= python3
 
 export NUM_CORES
 
-.PHONY: all ci ci-checks ci-rounding ci-flow model bench check-generated early check-floorplan picture picture-bad lane-report reset-sim reset-sim-netlist reset-sim-bad clock-report-final clock-report-bad gate-report check-final check-final-bad signoff worst-paths worst-paths-bad clean
+.PHONY: all ci ci-checks ci-rounding ci-flow model bench check-generated early check-floorplan picture picture-bad lane-report lane-report-bad size-report reset-sim reset-sim-netlist reset-sim-bad clock-report-final clock-report-bad gate-report check-final check-final-bad signoff worst-paths worst-paths-bad clean
 
 all: place
 
@@ -57,7 +57,7 @@ ci-checks:
 	$(MAKE) check-generated model reset-sim reset-sim-bad bench eco-reports-bad
 
 ci-flow:
-	$(MAKE) gpl early check-floorplan
+	$(MAKE) gpl early check-floorplan size-report
 	$(MAKE) scan-check SCAN_ODB=$(BUILD)/4_1_gpl.odb
 
 clean:
@@ -81,12 +81,48 @@ picture-bad:
 LANE_ODB ?= $(BUILD)/6_final.odb
 LANE_SPEF ?= $(BUILD)/6_final_CORNER.spef
 lane-report: $(LIB_STAMP)
+	status=0; \
 	for corner in ss ff; do \
 	  spef="$(LANE_SPEF)"; \
 	  LANE_ODB=$(LANE_ODB) LANE_CORNER=$$corner LANE_SPEF="$${spef//CORNER/$$corner}" \
 	    openroad -no_init -exit scripts/lane_report.tcl \
-	    2>&1 | tee $(BUILD)/logs/lane_report_$$corner.log | grep '^lane_report:' ; \
-	done
+	    2>&1 | tee $(BUILD)/logs/lane_report_$$corner.log | grep '^lane_report:' || status=1; \
+	  grep -q '^lane_report: PASS' $(BUILD)/logs/lane_report_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# lane report at SS with a lane fault in memory, which must fail on that lane's figure
+# Each fault is one of tests/clock/*.tcl, and the verdict that it must give follows it.
+LANE_BAD := build/lane_report_bad
+LANE_BAD_CASES := late_rxa_clk:'rxa insertion [0-9.]* ps at ss' \
+  late_rxb_flop:'rxb arrival spread [0-9.]* ps at ss' \
+  slow_rxa_data:'rxa data delay spread [0-9.]* ps at ss'
+lane-report-bad: $(LIB_STAMP)
+	rm -rf $(LANE_BAD)
+	mkdir -p $(LANE_BAD)
+	status=0; \
+	for case in $(LANE_BAD_CASES); do \
+	  hook=$${case%%:*}; verdict=$${case#*:}; \
+	  spef="$(LANE_SPEF)"; \
+	  ! LANE_HOOK=tests/clock/$$hook.tcl LANE_REPORT=$(LANE_BAD)/$$hook.txt LANE_ODB=$(LANE_ODB) LANE_CORNER=ss \
+	    LANE_SPEF="$${spef//CORNER/ss}" openroad -no_init -exit scripts/lane_report.tcl > $(LANE_BAD)/$$hook.log 2>&1 \
+	    || { echo "lane-report-bad: $$hook passed"; status=1; continue; }; \
+	  if grep "^lane_report: FAIL, over target: .*$$verdict" $(LANE_BAD)/$$hook.log; then \
+	    echo "lane-report-bad: $$hook fails as it must"; \
+	  else \
+	    echo "lane-report-bad: $$hook did not fail with $$verdict"; tail -3 $(LANE_BAD)/$$hook.log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# synthesized cells of each unit against the plan, beside the flat count of the size check
+SIZE_DIR := $(BUILD)/size
+size-report: $(SIZE_DIR)/size_report.txt
+$(SIZE_DIR)/size_report.txt: scripts/size_report.tcl scripts/size_report.py $(RTL_FILES) design.json $(BUILD)/1_synth.v \
+    $(LIB_STAMP)
+	mkdir -p $(SIZE_DIR)
+	SIZE_DIR=$(SIZE_DIR) yosys -c scripts/size_report.tcl -l $(SIZE_DIR)/size_report.log > /dev/null
+	$(PYTHON) scripts/size_report.py $(SIZE_DIR)/size_stat.json $(REPORTS)/synth_stat.txt $@
 
 # four-state reset simulation on the RTL, a netlist, and a bad input that must fail
 reset-sim:
@@ -107,13 +143,29 @@ clock-report-final: $(BUILD)/6_final.odb
 	  openroad -no_init -exit scripts/clock_report.tcl 2>&1 | tee $(BUILD)/logs/clock_report_final.log
 	grep -q '^clock_report: wrote' $(BUILD)/logs/clock_report_final.log
 
-# clock figures with bank 3's SRAM clock made late, which must fail
-clock-report-bad: $(BUILD)/6_final.odb $(LIB_STAMP)
-	mkdir -p build/clock_report_bad
-	! BUILD=build/clock_report_bad CLOCK_HOOK=tests/clock/late_sram_clock.tcl \
+# clock figures with a fault in memory, which must fail on the figure that the fault moves
+# Bank 3's SRAM clock made late fails both skew figures at both corners; the
+# tree made 100 ps late fails the core_clk insertion; each lane fault fails
+# its lane's figure. Each case runs in a build folder of its own, so
+# that the good report is kept.
+CLOCK_BAD := build/clock_report_bad
+CLOCK_BAD_CASES := late_sram_clock late_core_clk late_rxa_clk late_rxb_flop slow_rxa_data
+CLOCK_BAD_late_sram_clock := core_clk skew [0-9.]* ps at ss, core_clk skew [0-9.]* ps at ff, .*core_clk global spread [0-9.]* ps at ss, core_clk global spread [0-9.]* ps at ff
+CLOCK_BAD_late_core_clk := core_clk insertion [0-9.]* ps at ss
+CLOCK_BAD_late_rxa_clk := rxa insertion [0-9.]* ps at ss
+CLOCK_BAD_late_rxb_flop := rxb arrival spread [0-9.]* ps at ss
+CLOCK_BAD_slow_rxa_data := rxa data delay spread [0-9.]* ps at ss
+clock-report-bad: $(addprefix $(CLOCK_BAD)/,$(addsuffix .ok,$(CLOCK_BAD_CASES)))
+	@echo "clock-report-bad: PASS, each of $(words $(CLOCK_BAD_CASES)) faults fails the clock report on its figure"
+$(CLOCK_BAD)/%.ok: $(BUILD)/6_final.odb $(LIB_STAMP) scripts/clock_report.tcl scripts/lane_figures.tcl tests/clock/%.tcl
+	rm -rf $(CLOCK_BAD)/$*
+	mkdir -p $(CLOCK_BAD)/$*
+	! BUILD=$(CLOCK_BAD)/$* CLOCK_HOOK=tests/clock/$*.tcl \
 	  CLOCK_ODB=$(BUILD)/6_final.odb CLOCK_SPEF=$(BUILD)/6_final_CORNER.spef \
-	  openroad -no_init -exit scripts/clock_report.tcl 2>&1 | tee build/clock_report_bad/bad.log
-	grep -q '^clock_report: FAIL, core_clk over the 80.0 ps skew target: skew .* at ss, skew .* at ff, global spread .* at ss, global spread .* at ff' build/clock_report_bad/bad.log
+	  openroad -no_init -exit scripts/clock_report.tcl > $(CLOCK_BAD)/$*/bad.log 2>&1
+	grep '^clock_report: FAIL, over target: ' $(CLOCK_BAD)/$*/bad.log
+	grep -q -E '$(CLOCK_BAD_$*)' $(CLOCK_BAD)/$*/bad.log
+	touch $@
 
 # arrival of each clock gate's registers against the ungated ones, at SS
 # An empty GATE_SPEF reads a placement estimate.

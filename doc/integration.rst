@@ -562,15 +562,16 @@ the tool that consumes it.
        ``source`` of any other file. Their port delays name register clock pins inside the block
        (``-reference_pin``), so they apply to the block netlist and not to the Liberty models alone.
    * - ``prach_combiner_lanes.txt``
-     - Setup and hold of every lane bit on both edges at SS and FF against the 300 ps window, with the three
-       spreads of each lane, on the extracted parasitics.
+     - Setup and hold of every lane bit on both edges at SS and FF against the 300 ps window, and each lane's
+       clock insertion from its pin, arrival spread and data delay spread, on the extracted parasitics. The
+       report that writes it fails when a lane misses any of these.
 
 ``make views`` fails when a view is missing or empty, or does not read back:
 the LEF and each Liberty model must load with the netlist's ports, names and
 directions, each SDC must read onto the routed netlist with every object
 found, each SPEF must annotate every net that has a load, the GDS must open
-with ``prach_combiner`` as its only top cell, and the lane report must hold
-every row. ``make views-bad`` shows each of these readbacks rejecting a bad
+with ``prach_combiner`` as its only top cell, and the lane report must pass
+and hold every row and each lane's line of insertion and spreads. ``make views-bad`` shows each of these readbacks rejecting a bad
 input.
 
 OCV derate in the Liberty views

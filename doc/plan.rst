@@ -798,20 +798,27 @@ sqrt(23,496 / 1.3) = 134.4 um wide by 174.8 um tall. The first synthesis fixes
 the cell area, and the die follows from it with the same two rules.
 
 ``PIPES`` sets most of the area. It is planned at 2, and 2 or 3 is accepted.
-Only the 2-pipe schedule is built. The synthesis of the full RTL at commit
-7de6871 gave 77,262 cells with ``PIPES`` = 2, of which 9,290 um2 are standard
-cells. Each rotate pipe alone maps to about 10,000 cells, mostly its twelve
-16 x 8 product slices, so a third pipe would take the count further from the
-planned 48,000. ``PIPES`` stays at 2, and the planned size is corrected to
-the synthesized figure.
+Only the 2-pipe schedule is built, since a third pipe would take the count
+further from the target.
 
-=========================  ====================  ===================
-Figure                     Estimate              Synthesis (7de6871)
-=========================  ====================  ===================
-``PIPES``                  2                     2
-cells                      48,000                77,262
-cell area                  6,600 um2             9,290 um2
-=========================  ====================  ===================
+The size target is the requirements' about 48,000 instances. Sign-off's size
+check passes a synthesized netlist of at most 1.5 times that, 72,000 cells
+with buffers and ties aside. Both releases miss it (run 28):
+
+==============================  ==========  ===========  ===========
+Figure                          Target      Release 1.1  Release 1.2
+==============================  ==========  ===========  ===========
+cells, buffers and ties aside   48,000      77,879       80,885
+all cells, SRAMs aside          -           82,877       85,846
+flops                           8,500       11,332       11,332
+==============================  ==========  ===========  ===========
+
+Synthesized with the hierarchy kept (``make size-report``), the two rotate
+pipes take 41% of the cells, mostly their 16 x 8 product slices and sine
+tables, the accumulator's eight bank units 22%, the output stage 12% and the
+two tables 11%, whose entries are flops. Each of these is 1.6 to 5.7 times
+its planned count. Synthesis without the Kogge-Stone adder map gives 74,193
+cells for release 1.1, still over the check.
 
 The die is sized for the routed design, not for the synthesized netlist.
 Scan stitching, buffering at placement, the clock tree, hold buffers and
@@ -1006,7 +1013,12 @@ early arrival is a few percent shorter even without derates. The global spread
 also covers sinks that no path joins.
 
 ``scripts/clock_report.tcl`` reports both figures with the two pins of the
-worst pair, and fails when either is over 80 ps or cannot be measured.
+worst pair, and fails when either is over 80 ps or cannot be measured. It
+also fails, at SS or FF, when the ``core_clk`` insertion is over 350 ps, or
+when a lane's clock insertion from its pin, arrival spread at its capture
+flops or spread of pin-to-flop data delays is over 120, 20 or 30 ps.
+``scripts/lane_report.tcl`` judges the same lane figures, one corner a
+session.
 
 Power grid
 ==========

@@ -30,7 +30,7 @@ ROUND_RENAMED := round_shift=u_output.shift_q \
   $(shell $(PYTHON) -c 'print(" ".join(f"u_accumulator.bank_slot[{8 * b + k}]=u_accumulator.g_bank[{b}].u_bank_unit.slot_q[{k}]" for b in range(8) for k in range(8)))')
 
 .PHONY: rounding-source rounding-cells rounding-reset-sim rounding-model rounding-generated rounding-bench rounding-synth rounding-eco \
-  rounding-gds rounding-scripts rounding-views rounding-boundary rounding-reports eco-reports-bad signoff-rounding
+  rounding-gds rounding-size-report rounding-scripts rounding-views rounding-boundary rounding-reports eco-reports-bad signoff-rounding
 
 # Copy the sources and apply the patches
 # The copy is made in a scratch folder and synchronised by content, so that a
@@ -79,6 +79,15 @@ $(ROUND_SYNTH)/1_synth.v: $(ROUND_RTL_COPY) flow/synth.tcl $(LIB_STAMP)
 	mkdir -p $(ROUND_SYNTH)/reports $(ROUND_SYNTH)/logs
 	BUILD=$(ROUND_SYNTH) RTL_FILES="$(ROUND_RTL)" yosys -c flow/synth.tcl -l $(ROUND_SYNTH)/logs/1_synth.log > /dev/null
 	grep -A60 'Chip area' $(ROUND_SYNTH)/reports/synth_stat.txt | head -5
+
+# Synthesized cells of each unit of the patched RTL, beside the flat count of the size check
+rounding-size-report: $(ROUND_SYNTH)/size/size_report.txt
+$(ROUND_SYNTH)/size/size_report.txt: scripts/size_report.tcl scripts/size_report.py $(ROUND_RTL_COPY) \
+    $(ROUND_SYNTH)/1_synth.v $(LIB_STAMP)
+	mkdir -p $(ROUND_SYNTH)/size
+	SIZE_DIR=$(ROUND_SYNTH)/size RTL_FILES="$(ROUND_RTL)" yosys -c scripts/size_report.tcl \
+	  -l $(ROUND_SYNTH)/size/size_report.log > /dev/null
+	$(PYTHON) scripts/size_report.py $(ROUND_SYNTH)/size/size_stat.json $(ROUND_SYNTH)/reports/synth_stat.txt $@
 
 # Bring the changed cones into release 1.1's final database, reroute and repair
 rounding-eco: $(ROUND_BUILD)/6_final.odb

@@ -77,7 +77,7 @@ $(VIEWS)/$(DESIGN)_%.sdc: flow/views.tcl flow/common.tcl constraints/%.sdc $(BUI
 	test -s $@
 
 # Lane report at SS and FF on the extracted parasitics
-$(VIEWS_WORK)/lane_report_%.txt: scripts/lane_report.tcl flow/common.tcl $(BUILD)/6_final.odb $(BUILD)/6_final_%.spef \
+$(VIEWS_WORK)/lane_report_%.txt: scripts/lane_report.tcl scripts/lane_figures.tcl flow/common.tcl $(BUILD)/6_final.odb $(BUILD)/6_final_%.spef \
     $(LIB_STAMP)
 	mkdir -p $(VIEWS_WORK) $(LOGS)
 	LANE_ODB=$(BUILD)/6_final.odb LANE_CORNER=$* LANE_SPEF=$(BUILD)/6_final_$*.spef LANE_REPORT=$@.tmp \
@@ -85,31 +85,11 @@ $(VIEWS_WORK)/lane_report_%.txt: scripts/lane_report.tcl flow/common.tcl $(BUILD
 	grep -q '^lane_report: PASS' $(LOGS)/views_lane_report_$*.log
 	mv $@.tmp $@
 
-# Lane spreads from the clock report
-# Only its lane lines are kept, so its exit status is not checked here (its
-# core_clk verdict belongs to clock-report-final), but all four lane lines
-# must be there. It runs in a build folder of its own, so that the clock
-# tree stage's report stays as it is.
-$(VIEWS_WORK)/lane_spreads.txt: scripts/clock_report.tcl flow/common.tcl $(BUILD)/6_final.odb \
-    $(BUILD)/6_final_ss.spef $(BUILD)/6_final_ff.spef $(LIB_STAMP)
-	mkdir -p $(VIEWS_WORK)/clock_report $(LOGS)
-	BUILD=$(VIEWS_WORK)/clock_report CLOCK_ODB=$(BUILD)/6_final.odb CLOCK_SPEF=$(BUILD)/6_final_CORNER.spef \
-	  $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/views_clock_report.log 2>&1 || true
-	grep -E '^clock_report: (PASS|FAIL)' $(LOGS)/views_clock_report.log || true
-	grep -E '^clock_report: rx[ab] (ss|ff): 38 capture flops, ' $(LOGS)/views_clock_report.log \
-	  | sed 's/^clock_report: //' > $@.tmp
-	cat $@.tmp
-	test $$(wc -l < $@.tmp) -eq 4
-	mv $@.tmp $@
-
-$(VIEWS)/$(DESIGN)_lanes.txt: $(VIEWS_WORK)/lane_report_ss.txt $(VIEWS_WORK)/lane_report_ff.txt \
-    $(VIEWS_WORK)/lane_spreads.txt
+$(VIEWS)/$(DESIGN)_lanes.txt: $(VIEWS_WORK)/lane_report_ss.txt $(VIEWS_WORK)/lane_report_ff.txt
 	mkdir -p $(VIEWS)
 	{ echo "Lane report of $(DESIGN)"; echo; \
 	  cat $(VIEWS_WORK)/lane_report_ss.txt; echo; \
-	  cat $(VIEWS_WORK)/lane_report_ff.txt; echo; \
-	  echo "Lane clock insertion and spreads at the capture flops, from the clock report on extracted parasitics"; \
-	  cat $(VIEWS_WORK)/lane_spreads.txt; } > $@
+	  cat $(VIEWS_WORK)/lane_report_ff.txt; } > $@
 
 # Read each view back into the tool that consumes it
 VIEW_CHECK_ENV := VIEW_PORTS=$(VIEWS_WORK)/ports.txt VIEW_NETLIST=$(VIEWS)/$(DESIGN).v VIEW_ODB=$(BUILD)/6_final.odb

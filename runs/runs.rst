@@ -34,6 +34,7 @@ Run  RTL         Stage reached       SS WNS (ps)  SS TNS (ps)  FF hold     Overf
 25   1.2 patch   clean build (18)    +9.5         0            +0.4        -         0      17,863      r25_clean_release_1_2.rst
 26   1.2 patch   ECO trials (19)     -94.5        -4,761       0.0         -         -      17,780      r26_release_1_2_1_attempts.rst
 27   848fe42     finish (20)         +18.6        0            +1.9        0         0      17,686      r26_release_1_2_1_attempts.rst
+28   848fe42     sign-off (21)       +18.6        0            +1.9        0         0      17,686      r28_size_and_clock_verdicts.rst
 ===  ==========  ==================  ===========  ===========  ==========  ========  =====  ==========  ============================
 
 (1) The scan inputs of the two lane chains against the rising lane edge. The
@@ -129,3 +130,10 @@ round, so none reached sign-off.
 2fa3b6d: the same synthesis, DEF and routed netlist as run 20 byte for byte,
 so the figures are run 20's. Its views were then written with the derate and
 passed ``make liberty-check``.
+
+(21) Both releases from an empty build folder on a new machine, with the
+requirements' size in the locked limits and the clock and lane reports'
+new verdicts. Release 1.1 (the row's figures) gave run 20's figures again,
+and release 1.2 run 25's (+9.5 ps at SS, +0.4 ps at FF, 17,863 um2). Both
+ended SIGNOFF OPEN with only the size check open (77,879 and 80,885 cells
+against at most 72,000).

@@ -304,8 +304,8 @@ if {$kind eq "spef"} {
 }
 
 # Lane report
-# Every lane bit must have one row on each edge at SS and at FF, each lane a
-# summary line at both corners, and the clock report's spreads.
+# Every lane bit must have one row on each edge at SS and at FF, and each lane
+# a summary line and a line of clock insertion and spreads at both corners.
 if {$kind eq "lanes"} {
   set handle [open $file]
   set lines [split [read $handle] \n]
@@ -318,8 +318,7 @@ if {$kind eq "lanes"} {
     if {[string trim $line] eq ""
         || [regexp {^Lane report of } $line]
         || [regexp {^Slack in ps against the 300 ps window} $line]
-        || [regexp {^port\s+edge\s+capture flop\s+setup\s+hold$} $line]
-        || [regexp {^Lane clock insertion and spreads} $line]} {
+        || [regexp {^port\s+edge\s+capture flop\s+setup\s+hold$} $line]} {
       continue
     }
     if {[regexp {^Lane report, \S+, (ss|ff), extracted parasitics$} $line -> corner]} {
@@ -334,8 +333,8 @@ if {$kind eq "lanes"} {
       dict incr summaries "$lane $at"
       continue
     }
-    if {[regexp {^(rx[ab]) (ss|ff): 38 capture flops, insertion [0-9.]+ ps .*, arrival spread [0-9.]+ ps .*, data delay spread [0-9.]+ ps } \
-          $line -> lane at]} {
+    if {[regexp {^(rx[ab]) (ss|ff): 38 capture flops, insertion [0-9.]+ ps \(target 120\), arrival spread [0-9.]+ ps \(target 20\), data delay spread [0-9.]+ ps \(target 30\), data delay -?[0-9.]+ to -?[0-9.]+ ps$} \
+          $line -> lane at] && $at eq $corner} {
       dict incr spreads "$lane $at"
       continue
     }

@@ -42,45 +42,21 @@ proc note {line} {
 }
 note "[file tail $odb], $source"
 
+# Lane figures and their targets: clock_latency, data_delay, spread, lane_figures
+source scripts/lane_figures.tcl
+
 # Apply a deliberate fault for the bad-input run
 if {[info exists ::env(CLOCK_HOOK)]} {
   note "sourcing $::env(CLOCK_HOOK)"
   source $::env(CLOCK_HOOK)
 }
 
-# Latency of a register clock pin at its active edge
-# With both corners loaded the timer keeps the latest arrival (SS, late
-# derate) and the earliest (FF, early derate), so SS reads the late and FF
-# the early latency.
-proc clock_latency {pin corner edge_time} {
-  set edge [expr {$edge_time > 0 ? "fall" : "rise"}]
-  set kind [expr {$corner eq "ss" ? "max" : "min"}]
-  set arrival [get_property $pin arrival_${kind}_$edge]
-  if {$arrival eq ""} {
-    return ""
-  }
-  return [expr {$arrival - $edge_time}]
-}
-
-# Delay from a lane pin to the D pin of its capture flop
-proc data_delay {port pin corner} {
-  set paths [find_timing_paths -from $port -to $pin -path_delay max -corner $corner]
-  if {[llength $paths] == 0} {
-    return ""
-  }
-  set points [get_property [lindex $paths 0] points]
-  return [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-}
-
-# Spread of a list of values
-proc spread {values} {
-  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-}
-
 # Measure core_clk insertion at every register and SRAM
 # The timer's own latency report covers every sink of the tree, with clock
 # gates counted as part of the tree.
 set failures 0
+set verdicts {}
+set insertion_target 350.0
 foreach corner $corners {
   set text [sta::redirect_string_begin; report_clock_latency -clocks core_clk -scenes $corner -digits 1; sta::redirect_string_end]
   puts $handle $text
@@ -89,7 +65,10 @@ foreach corner $corners {
     incr failures
     continue
   }
-  note [format "core_clk %s: insertion %.1f ps (target 350), earliest sink %.1f ps" $corner $high $low]
+  note [format "core_clk %s: insertion %.1f ps (target %.0f), earliest sink %.1f ps" $corner $high $insertion_target $low]
+  if {$high > $insertion_target} {
+    lappend verdicts [format "core_clk insertion %.1f ps at %s" $high $corner]
+  }
 }
 
 # Rising-edge clock arrivals of a pin, in ps, with the pins of its clock path
@@ -299,7 +278,6 @@ foreach name $sram_pins {
   }
 }
 note "core_clk: $sram_pair_count of the pairs hold an SRAM clock pin"
-set verdicts {}
 foreach corner $corners {
   lassign $worst($corner) skew later earlier node crpr
   note [format "core_clk %s: skew %.1f ps with CRPR (target %.0f), %s late at %.1f ps against %s early at %.1f ps, common pin %s, CRPR %.1f ps" \
@@ -308,7 +286,7 @@ foreach corner $corners {
   note [format "core_clk %s: worst pair with an SRAM clock pin %.1f ps, %s late against %s early, CRPR %.1f ps" \
     $corner $skew $later $earlier $crpr]
   if {[lindex $worst($corner) 0] > $skew_target} {
-    lappend verdicts [format "skew %.1f ps at %s" [lindex $worst($corner) 0] $corner]
+    lappend verdicts [format "core_clk skew %.1f ps at %s" [lindex $worst($corner) 0] $corner]
   }
 }
 
@@ -415,33 +393,14 @@ foreach corner $corners {
 
 # Measure each lane at its capture flops
 foreach lane {rxa rxb} {
-  set flops [capture_flops $lane]
   foreach corner $corners {
-    set latencies {}
-    set delays {}
-    foreach flop $flops {
-      set name [$flop getName]
-      set edge_time [expr {[string match SDFL* [[$flop getMaster] getName]] ? 1000.0 : 0.0}]
-      lappend latencies [clock_latency [get_pins $name/CLK] $corner $edge_time]
-      set port [source_port $flop]
-      if {$port eq ""} {
-        note "$lane $corner: no lane pin found for $name"
-        incr failures
-        continue
-      }
-      set delay [data_delay [get_ports $port] [get_pins $name/D] $corner]
-      if {$delay ne ""} {
-        lappend delays $delay
-      }
-    }
-    if {[llength $delays] != [llength $flops]} {
-      note "$lane $corner: [llength $delays] of [llength $flops] pin-to-flop paths found"
+    if {[catch {lane_figures $lane $corner} figures]} {
+      note $figures
       incr failures
       continue
     }
-    note [format "%s %s: %d capture flops, insertion %.1f ps (target 120), arrival spread %.1f ps (target 20), data delay spread %.1f ps (target 30), data delay %.1f to %.1f ps" \
-      $lane $corner [llength $flops] [tcl::mathfunc::max {*}$latencies] [spread $latencies] [spread $delays] \
-      [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays]]
+    note [lane_line $lane $corner $figures]
+    lappend verdicts {*}[lane_misses $lane $corner $figures]
   }
 }
 
@@ -473,7 +432,7 @@ foreach corner $corners {
   note [format "core_clk %s: global spread %.1f ps of late arrivals without derates (target %.0f), latest %s at %.1f ps, earliest %s at %.1f ps" \
     $corner $global $skew_target $latest $late($corner,$latest) $earliest $late($corner,$earliest)]
   if {$global > $skew_target} {
-    lappend verdicts [format "global spread %.1f ps at %s" $global $corner]
+    lappend verdicts [format "core_clk global spread %.1f ps at %s" $global $corner]
   }
 }
 close $handle
@@ -487,8 +446,10 @@ if {$failures} {
   exit 1
 }
 if {[llength $verdicts]} {
-  puts "clock_report: FAIL, core_clk over the $skew_target ps skew target: [join $verdicts {, }]"
+  puts "clock_report: FAIL, over target: [join $verdicts {, }]"
   exit 1
 }
-puts "clock_report: PASS, core_clk skew and global spread within $skew_target ps"
+puts [format "clock_report: PASS, core_clk skew and global spread within %.0f ps and insertion within %.0f ps, each lane's insertion, arrival spread and data delay spread within %.0f, %.0f and %.0f ps" \
+  $skew_target $insertion_target [dict get $lane_targets insertion] [dict get $lane_targets "arrival spread"] \
+  [dict get $lane_targets "data delay spread"]]
 puts "clock_report: wrote $report"

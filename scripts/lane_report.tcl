@@ -3,6 +3,7 @@
 set corners [list $::env(LANE_CORNER)]
 set clock_tree_built 1
 source flow/common.tcl
+source scripts/lane_figures.tcl
 
 set odb $::env(LANE_ODB)
 if {![file exists $odb]} {
@@ -20,6 +21,12 @@ if {[info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF) ne ""} {
 } else {
   estimate_parasitics -placement
   set source "placement estimate"
+}
+
+# Apply a deliberate fault for a bad-input run
+if {[info exists ::env(LANE_HOOK)]} {
+  puts "lane_report: sourcing $::env(LANE_HOOK)"
+  source $::env(LANE_HOOK)
 }
 
 set corner [lindex $corners 0]
@@ -42,6 +49,7 @@ proc pin_slack {port pin delay} {
 }
 
 set failures 0
+set misses {}
 set rows 0
 foreach lane {rxa rxb} {
   set flops [capture_flops $lane]
@@ -71,12 +79,25 @@ foreach lane {rxa rxb} {
   puts "lane_report: $line"
   puts $handle $line
   if {$worst_setup < 0 || $worst_hold < 0} {
-    incr failures
+    lappend misses [format "%s slack %.1f ps setup and %.1f ps hold at %s" $lane $worst_setup $worst_hold $corner]
   }
+  if {[catch {lane_figures $lane $corner} figures]} {
+    puts "lane_report: $figures"
+    incr failures
+    continue
+  }
+  set line [lane_line $lane $corner $figures]
+  puts "lane_report: $line"
+  puts $handle $line
+  lappend misses {*}[lane_misses $lane $corner $figures]
 }
 close $handle
 if {$rows == 0 || $failures} {
-  puts "lane_report: FAIL, $failures lanes or bits miss or could not be timed; see $report"
+  puts "lane_report: FAIL, $failures lanes or bits could not be timed or measured; see $report"
   exit 1
 }
-puts "lane_report: PASS, wrote $report"
+if {[llength $misses]} {
+  puts "lane_report: FAIL, over target: [join $misses {, }]; see $report"
+  exit 1
+}
+puts "lane_report: PASS, slack, insertion and spreads of both lanes within their targets, wrote $report"

@@ -2,8 +2,8 @@
 
 kind = "block"
 kit = "asap7"
-# planned size 48,000 cells; ceiling at twice that, since synthesis settings alone move the count by half
-cells = 96000
+# about 48,000 instances, as the requirements give the size
+cells = 48000
 
 [limits]
 ir_drop_pct = 3.0

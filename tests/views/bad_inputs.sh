@@ -101,6 +101,13 @@ echo "bad_inputs: missing_row_lanes.txt, the lane report without the SS falling-
 reject missing_row_lanes "no single row for rxa_data\[3\] on the falling edge at ss" \
   env VIEW_CHECK=lanes VIEW_FILE="$bad/missing_row_lanes.txt" $STA $check
 
+# Lane report without lane B's FF line of clock insertion and spreads
+awk '/^Lane report, .*, ff, / {ff = 1} !(ff && /^rxb ff: 38 capture flops, insertion /) {print}' \
+  "$views/${DESIGN}_lanes.txt" > "$bad/missing_spread_lanes.txt"
+echo "bad_inputs: missing_spread_lanes.txt, the lane report without lane B's FF insertion and spreads"
+reject missing_spread_lanes "no single spread line for rxb at ff" \
+  env VIEW_CHECK=lanes VIEW_FILE="$bad/missing_spread_lanes.txt" $STA $check
+
 if [ "$failed" -ne 0 ]; then
   echo "bad_inputs: FAIL, $failed bad inputs not rejected for their own reason, $rejected rejected"
   exit 1

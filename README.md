@@ -23,99 +23,93 @@ the two rotate pipes in the south half.
 
 Two releases exist. They differ only in the output rounding
 (`doc/plan.rst`, Arithmetic): release 1.1 sends the floor of the shifted sum,
-release 1.2 rounds half up.
-
-**Release 1.1 is signed off.** It is commit c90a03e (tag `v1.1`, kept as a
-convenience). `make signoff` of its RTL, constraints and flow gave SIGNOFF
-PASS in run 19 and again, from an empty build folder, in run 20; the release
-bars passed on run 19's build (`runs/release_1_1.rst`). At commit d732ed9, on
-run 20's checkpoints, `make signoff` gave SIGNOFF PASS with 29 checks, the
-lock and the record included, and every project script passed (run 22). In
-run 25, at commit d7f5b85 from an empty build folder, release 1.1's stages
-wrote run 20's DEF and routed netlist again byte for byte, and `signoff run
---release` of its configuration on that database gave SIGNOFF PASS with 28
-checks, so release 1.1 still builds and signs off as before. Run 27 built
-it once more from an empty build folder at commit 2fa3b6d, again equal to run
-20 byte for byte, and wrote its views with the current view writer at commit
-eb1bdaa: `make views` read back all 13 and `make liberty-check` passed at SS
-and FF (`runs/r26_release_1_2_1_attempts.rst`).
-
-**Release 1.2 is signed off by `signoff`, with project-script misses open.**
-It is commit d7f5b85: the patch set in `eco/rounding`, applied to a copy of
-release 1.1's sources, and a functional ECO on release 1.1's routed database
-(`flow/eco_rounding.tcl`), with its own configuration
+release 1.2 rounds half up. Release 1.1 is commit c90a03e (tag `v1.1`, kept
+as a convenience); its RTL, constraints and flow stages are unchanged since.
+Release 1.2 is commit d7f5b85: the patch set in `eco/rounding`, applied to a
+copy of release 1.1's sources, and a functional ECO on release 1.1's routed
+database (`flow/eco_rounding.tcl`), with its own configuration
 `signoff/prach_combiner_rounding.toml` (the same locked limits, a `[frozen]`
-table and size goals). The commits after it change only records, documents,
-the pending list and a comment, except for three later changes: the view
-writer (commit eb1bdaa), whose Liberty views now carry the OCV derate, new
-report scripts, and one addition to the ECO stage, which now also writes the
-list of nets that it rerouted (commit 2cda2bc). That addition changes no
-database, but no ECO run has been made with it. Its figures come from run 25
-(`runs/r25_clean_release_1_2.rst`): `make signoff-rounding` in a fresh clone
-of that commit from an empty build folder. It rebuilt release 1.1 byte for
-byte as run 20 (DEF, netlist and SPEF), ran the ECO, and gave SIGNOFF PASS
-with 28 checks; `signoff run --release` of the configuration on the same
-database gave SIGNOFF PASS with 29 checks, the record compared. The first
-invocation's sign-off refused the flags it was given (`--release` with
-`--record`), so the target ran a second time in the same clone, where it
-took every stage up to the GDS as current and ran the sign-off, scripts and
-views. That run exited with an error, as it must, because two project
-scripts miss their targets (below); every other script passed. A second run of the ECO stage, in another
-build folder, wrote the same DEF and netlist byte for byte; run 24 and its
-repeat had parted because the stage took its start nets in the order of
-their handles, which commit d7f5b85 fixes.
+table and size goals). Later commits change the view writer (eb1bdaa, the
+OCV derate in the Liberty views), reports, documents and the pending list;
+the ECO stage's one later addition, the list of rerouted nets (2cda2bc),
+changes no database.
 
-A release 1.2.1 was to close release 1.2's utilization and skew with a
-reworked ECO stage (feed most start nets directly instead of through 612
-buffers, double-space the tree nets that the new wires load). Eight trials
-(run 26) brought the routed utilization to 53.90% after a first round, but
-none finished its second round: the last four stopped with a pin without
-access point at a bank
-5 register (DRT-1231), whose cause was not found. Release 1.2.1 therefore has
-no database, the stage was returned to release 1.2's, and release 1.2 (commit
-d7f5b85) stays the ECO release. The record gives each trial and its outcome.
+**Neither release is signed off.** The locked limits give the planned size
+as the requirements' about 48,000 instances, and `signoff`'s size check
+allows 1.5 times that, 72,000 synthesized cells with buffers and ties aside.
+Release 1.1's netlist has 77,879 and release 1.2's 80,885. The miss is listed
+in `signoff/pending`, so a whole `signoff run` of either configuration ends
+SIGNOFF OPEN, not SIGNOFF PASS, and `signoff run --release` fails. The count
+comes from the RTL (`doc/plan.rst`, Die size; `make size-report`): closing
+it needs a smaller RTL and a new layout, which neither release has.
+
+The figures below come from run 28 (`runs/r28_size_and_clock_verdicts.rst`),
+at the commit that adds that record (its flow and ECO stages equal commit
+7dd0a17's), from an empty build folder: `make rounding-gds`, then
+`make signoff` and `make signoff-rounding`. Release 1.1's stages gave run
+20's figures again, and the ECO wrote run 25's log line for line.
+
+- Release 1.1: SIGNOFF OPEN with 28 checks passed and only `size` open;
+  every project script passed, the clock and lane reports with their new
+  verdicts included.
+- Release 1.2: SIGNOFF OPEN with 29 checks passed (`frozen` and `lock`
+  included) and only `size` open; the project's scripts passed but for the
+  clock report's skew and the floorplan check's utilization, both below.
 
 Open, and listed in `signoff/pending`:
 
+- the size of both releases (above);
 - the routed utilization of release 1.2 is 54.1% (54.15%), over 52% + 2 (the
   die is release 1.1's, and the ECO adds 1,707 cells net);
 - the project's clock report measures 82.8 ps of pairwise `core_clk` skew
   for release 1.2 at SS, over 80 ps: no tree cell changed, but the new wires
   in the centre channel add coupling to the tree's nets (39 tree nets grew by
   more than 0.5 fF, bank 5's gated leaf net by 3.8 fF, runs 25 against 20).
+  A reworked ECO stage meant to close this row and the utilization did not
+  reach a routed database in eight trials (run 26,
+  `runs/r26_release_1_2_1_attempts.rst`).
 
-Closed since run 25: the Liberty views of both releases now carry the OCV
-derate and pass `make liberty-check` at SS and FF within 0.1 ps at every pin
-(release 1.1 on run 27's database, release 1.2 on a copy of run 25's); they
-were optimistic by up to 26.3 and 26.5 ps.
+The clock report now judges the `core_clk` insertion and, for each lane, the
+clock insertion from the pin, the arrival spread at the capture flops and the
+spread of pin-to-flop data delays, at SS and FF; the lane report, which is
+the hand-off lane view, judges the same lane figures. Each verdict fails once
+on a bad input (`make clock-report-bad`, `make lane-report-bad`).
 
 Watch: release 1.2's worst FF hold path, release 1.1's path from bank 4's
 `sum_q[16]` into its SRAM, has +0.4 ps, against +1.9 ps for release 1.1's
 worst.
 
-| Target (specification) | Release 1.1 (run 19, = run 20) | Release 1.2 (run 25) | Source |
+The Liberty views of both releases carry the OCV derate and passed `make
+liberty-check` at SS and FF within 0.1 ps at every pin (run 28); before the
+derate was folded in they were optimistic by up to 26.5 ps.
+
+| Target (specification) | Release 1.1 (runs 20 and 28) | Release 1.2 (runs 25 and 28) | Source |
 | --- | --- | --- | --- |
 | Sustained rate, 480 cycles per repetition | 475.3 | 475.3 | signoff bench |
 | One-section occasions, 480 | 477.2 | 477.2 | signoff bench |
 | Bench, 12 runs, bit-exact packets | all pass, RTL and netlists | all pass, RTL and netlists | signoff bench, gatesim |
 | Coverage 90% lines and branches | 100% / 100% | 100% / 100% | signoff coverage |
 | Mutants 85% of 30, 70% of 20 control | 90% / 85% | 90% / 85% | signoff mutants |
+| Size, about 48,000 instances: at most 72,000 synthesized cells, buffers and ties aside | 77,879 (82,877 in all), **missed** (run 28) | 80,885 (85,846 in all), **missed** (run 28) | signoff size, `make size-report` |
 | Outline 32,000 to 34,000 um2 | 33,786 um2 | 33,786 um2 (frozen) | signoff size |
 | Utilization 52% +/- 2 | 53.6% | 54.1% (54.15%), **missed** | signoff, `scripts/check_floorplan.tcl` |
 | Setup, func SS / TT / FF | +18.6 / +107.3 / +112.3 ps | +9.5 / +107.3 / +112.3 ps | signoff slack |
 | Hold, func SS / TT / FF | +16.3 / +8.7 / +1.9 ps | +19.5 / +10.8 / +0.4 ps | signoff slack |
 | `shift`, setup SS / hold FF | +563.2 / +1.9 ps | +563.2 / +0.4 ps | signoff slack |
 | `core_clk` skew 80 ps, pairs with CRPR | 74.5 ps SS, 58.1 ps FF | **82.8 ps SS**, 63.1 ps FF | `scripts/clock_report.tcl` |
-| `core_clk` insertion 350 ps | 317.0 ps | 330.2 ps (tree cells unchanged) | same |
+| `core_clk` insertion 350 ps | 317.0 ps SS, 213.2 ps FF | 330.2 ps SS, 221.7 ps FF (tree cells unchanged) | same, judged since run 28 |
 | Lane window, every bit at SS and FF | setup 103.0, hold 89.3 ps | setup 103.0, hold 89.3 ps | `make lane-report` |
+| Lane clock insertion from the pin 120 ps, at SS | rxa 66.5, rxb 61.5 ps | rxa 66.5, rxb 61.5 ps | `make lane-report`, `scripts/clock_report.tcl`, judged since run 28 |
+| Lane arrival spread at the capture flops 20 ps, at SS | rxa 5.6, rxb 3.5 ps | rxa 5.6, rxb 3.5 ps | same |
+| Lane spread of pin-to-flop data delays 30 ps, at SS | rxa 4.4, rxb 5.7 ps | rxa 4.4, rxb 5.7 ps | same |
 | Static IR drop 3% | 0.93% | 0.97% (6.8 mV) | signoff ir |
 | Power | 100.2 mW | 101.1 mW | signoff power |
 | DRC and LVS | pass (72 of 357 windows) | pass (72 of 357 windows) | signoff drc, lvs |
 | ECO size | - | 2,615 added, 908 removed, 10,700 nets rerouted, 0 moved | signoff frozen, goals |
-| Credit round trip, block share 5.9 ns | 5.05 ns at SS (run 19) | 5.05 ns at SS (run 25, `make rounding-boundary`) | `make credit-trip` |
-| Liberty views against flat timing, 2 ps | pass, within 0.1 ps at every pin (run 27's views) | pass, within 0.1 ps (views of run 25's database, commit eb1bdaa's writer) | `make liberty-check` |
-| Scan chains, shift, reset simulation | pass (runs 19, 22) | scan check, shift simulation, reset simulation of the patched RTL and of the ECO netlist pass | `make scan-check`, `scan-sim`, `reset-sim` |
-| Hand-off views, each read back | 13 views (run 19) | 13 views (run 25, `make rounding-views`) | `make views` |
+| Credit round trip, block share 5.9 ns | 5.05 ns at SS (run 19) | 5.05 ns at SS (runs 25 and 28, `make rounding-boundary`) | `make credit-trip` |
+| Liberty views against flat timing, 2 ps | pass, within 0.1 ps at every pin (runs 27 and 28) | pass, within 0.1 ps (run 28, `make rounding-boundary`) | `make liberty-check` |
+| Scan chains, shift, reset simulation | pass (runs 19, 22, 28) | scan check, shift simulation, reset simulation of the patched RTL and of the ECO netlist pass | `make scan-check`, `scan-sim`, `reset-sim` |
+| Hand-off views, each read back | 13 views (run 28; `make views-bad` rejects 13 bad inputs) | 13 views (run 28, `make rounding-views`) | `make views` |
 
 Figures that rest on the SRAM's typical-only timing view are estimates. The
 Liberty views carry the block's OCV derate, so the top must not derate the
@@ -145,7 +139,7 @@ the drain words of release 1.1 (`make rounding-select-proof`, with a bad input
 in `rounding-select-proof-bad`). Beside these checks it runs the flow
 through global placement, then `signoff run --early`, the floorplan check
 (`scripts/check_floorplan.tcl`) and the scan check (`scripts/check_scan.tcl`)
-on the global placement.
+on the global placement, and the size report (`make size-report`).
 
 The whole sign-off, which took 1 h 51 min on 8 threads from an empty build
 folder in run 20:
@@ -189,9 +183,14 @@ Other targets: `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`,
 `route`, `eco`, `finish`, `gds` (one checkpoint each under
 `build/prach_combiner/`), `make picture`, `make clock-report` (on the tree,
 from placement parasitics), `make lane-report` (setup and hold of every lane
-bit at SS and FF, one corner a session, on the extracted parasitics),
+bit, and each lane's clock insertion, arrival spread and data delay spread,
+judged at SS and FF, one corner a session, on the extracted parasitics) with
+`make lane-report-bad`, `make size-report` and `make rounding-size-report`
+(the synthesized cells and flops of each unit against the plan, beside the
+count of signoff's size check),
 `make views` (the hand-off views, each read back into its tool) with
-`make views-bad`, `make clock-report-bad`, `make gate-report` (each clock
+`make views-bad`, `make clock-report-bad` (five faults in memory, each of
+which must fail the clock report on its own figure), `make gate-report` (each clock
 gate's mean register arrival against the ungated registers at SS), `make pin-table` for the
 tables of the integration notes, and `make worst-paths` (the worst three
 paths of each mode, corner and check from signoff's timing reports) with
@@ -215,7 +214,7 @@ off.
 | `model/`, `tests/model/` | the Python reference model and its tests |
 | `tests/cases/` | bench vectors, generated by `scripts/gen_cases.py` from the model |
 | `tests/scan/` | the scan shift bench |
-| `tests/views/`, `tests/clock/`, `tests/eco_reports/` | bad inputs for the view readbacks, the clock report and the ECO reports |
+| `tests/views/`, `tests/clock/`, `tests/eco_reports/` | bad inputs for the view readbacks, the clock and lane reports and the ECO reports |
 | `tests/reset/` | the four-state reset bench, its Icarus syntax patch and the bad input |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, `flow.mk`, and release 1.2's ECO (`eco_rounding.tcl`, `eco_cone.py`, `rounding.mk`) |
