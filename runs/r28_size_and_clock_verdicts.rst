@@ -11,8 +11,8 @@ Run
 ---
 
 On a new machine, with an empty build folder, at the working tree that
-became the commit that adds this record (its flow stages and ECO stage
-equal commit 7dd0a17's)::
+became commit 751e1e6 (its flow stages and ECO stage equal commit
+7dd0a17's)::
 
    make rounding-gds NUM_CORES=8 PYTHON=<venv with pytest>
    make signoff NUM_CORES=8 PYTHON=...                     # release 1.1, on cores 7 to 14

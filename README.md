@@ -44,8 +44,8 @@ comes from the RTL (`doc/plan.rst`, Die size; `make size-report`): closing
 it needs a smaller RTL and a new layout, which neither release has.
 
 The figures below come from run 28 (`runs/r28_size_and_clock_verdicts.rst`),
-at the commit that adds that record (its flow and ECO stages equal commit
-7dd0a17's), from an empty build folder: `make rounding-gds`, then
+at commit 751e1e6 (its flow and ECO stages equal commit 7dd0a17's), from
+an empty build folder: `make rounding-gds`, then
 `make signoff` and `make signoff-rounding`. Release 1.1's stages gave run
 20's figures again, and the ECO wrote run 25's log line for line.
 
