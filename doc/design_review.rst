@@ -41,9 +41,9 @@ No.   Failing case                                          Severity  Fix, or re
       scan flops alone take 3,100 um2. The 126 x 164 um               about 134 x 175 um. The first synthesis fixes the   floorplan utilization           the die is 154.4 x 200.6 um at 52%
       die would be 57.5% full.                                        figure.                                                                             (placement run 2)
 7     With sections of a third occasion on a lane, the      medium    The engine keeps at most two occasions in progress  ``+test=deadline``              passes
-      sections that would free a slot wait behind the held            (one if grouped), and the hold of a further
-      one. Every occasion then drains late with 2 of 32               occasion is specified.
-      contributions.
+      sections that would free a slot wait behind the held            (one if grouped), sends each lane's sections in
+      one. Every occasion then drains late with 2 of 32               the order their occasions came into progress, and
+      contributions.                                                  the hold of a further occasion is specified.
 8     The first sections of one occasion on both lanes,     medium    One open a cycle, lane A first, and the other       ``+test=occasions``             passes
       decoded in the same or adjacent cycles, open it in              lane's header joins the open slot.
       two slots, and both slots drain late as half sums.

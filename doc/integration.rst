@@ -242,8 +242,10 @@ The four clocks are asynchronous to each other, and the block assumes no
 phase between them. ``core_clk`` must come from the sample-rate PLL at nine
 times 122.88 MHz, because the design's rates are counted in its cycles.
 The jitter of each clock at its pin must fit in the setup uncertainty that the
-block was closed with. In the shift mode all four clocks run at 10 ns
-(100 MHz) from their own pins, with 300 ps of setup uncertainty.
+block was closed with. The lane clocks' frequency tolerance is given in
+*prach_combiner specification*, section Clocks, modes and resets. In the shift
+mode all four clocks run at 10 ns (100 MHz) from their own pins, with 300 ps
+of setup uncertainty.
 
 ============  =====  ==========================  =====  ===============  ========================  =============
 Clock         Pin    Period                      Shift  Setup / hold     Mean register arrival,    Port register

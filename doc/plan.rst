@@ -53,7 +53,9 @@ Clock                      Pin edge  Period                       Setup / hold  
 =========================  ========  ===========================  ===============  ================================  =====================================
 
 The four clocks are asynchronous to each other. ``core_clk`` is nine times the
-122.88 MHz NR base rate.
+122.88 MHz NR base rate. Each lane clock may differ from 500 MHz by up to
+100 ppm, and the two lanes may drift against each other and against
+``core_clk``.
 
 There are two modes. In ``func``, ``scan_en`` is 0 and the clocks run as in
 the table. In ``shift``, ``scan_en`` is 1 and all four clocks run at 10 ns
@@ -592,9 +594,11 @@ lanes (one if it is grouped), so that the sections that free a slot are never
 queued behind a held one. An occasion is in progress from the first section
 that the engine sends for it until the engine has sent all of its expected
 contributions. An occasion that will get fewer stays in progress until its
-deadline, counted from the open, has passed. With this rule, a section of a
-third occasion meets two open slots only when one open occasion is no longer
-in progress.
+deadline, counted from the open, has passed. On each lane, the engine sends no
+section of an occasion ahead of a section of an occasion that came into
+progress before it. With these rules, a section of a third occasion meets two
+open slots only when one open occasion is no longer in progress, and a held
+header has behind it only sections of its own occasion and of later ones.
 
 Each packet carries three flags in ``m_axis_tuser``. Late means the record's
 deadline had passed when the drain started, which includes a drain whose last
