@@ -12,14 +12,13 @@ west edge to the east edge at the height of the macro field. What the ports
 carry is given in *prach_combiner interface*, and the design in
 *prach_combiner specification*.
 
-The block is signed off by run 19 (release 1.1), a ``make signoff`` of commit
-532b131 that took its stages up to placement from run 18, whose inputs are
-the same.
-Sign-off read SIGNOFF PASS in both modes, and every script of ``make signoff``
-passed on the same database, the clock report included, so the pairwise
-``core_clk`` skew is now within its target (see `Open items`_). Every measured
-figure in this guide comes from run 19 and names it, and the pin tables and
-the views describe its routed database.
+Neither release is signed off: ``signoff run`` of each ends SIGNOFF OPEN,
+because its synthesized netlist has more cells than the size target allows,
+and release 1.2, which hand-off carries, also misses its routed utilization
+and ``core_clk`` skew targets (see `Open items`_). Release 1.1's figures in
+this guide come from run 19, a ``make signoff`` of commit 532b131 that took
+its stages up to placement from run 18, whose inputs are the same, and the pin
+tables describe its routed database. Each figure names the run that made it.
 
 Releases
 ========
@@ -64,8 +63,8 @@ The die is sized for the routed design at 52% utilization and 1.3 tall to
 1 wide, and it is capped at the specification's outline goal of 32,000 to
 34,000 um2 (*prach_combiner specification*, Die size). The cells of the
 current RTL need slightly more than the goal allows at 52%, so the die sits at
-the cap and the routed design fills 53.6% of the core (run 19). The
-floorplan places the pins relative to the core and the macro field, so the
+the cap and the routed design fills 53.6% of the core (run 19). Release 1.2's ECO fills
+54.15% (run 28), over the target (see `Open items`_). The floorplan places the pins relative to the core and the macro field, so the
 pins move whenever the outline changes. The tables below are generated from
 run 19's routed database. After a change of the outline, regenerate them from
 the new routed database and commit them:
@@ -701,20 +700,54 @@ group as the worst, 50.0 ps optimistic (views of run 20's database).
 Open items
 ==========
 
-Run 19's sign-off read SIGNOFF PASS: 27 checks passed and 7 had nothing to
-judge (antennas among them). Setup and hold are met at every corner in both
-modes, with 18.6 ps of setup at SS and 1.9 ps of hold at FF in the functional
-mode. Every project script in ``make signoff`` passed as well. The pairwise
-``core_clk`` skew, which run 16 missed at 88.0 ps, is no longer open, because
-three clock gates (that of the output stage and those of bank units 4 and 5)
-are now driven from one tree level higher:
+Neither release is signed off. These targets are missed, and each stands in
+the pending list of the sign-off configuration with its cause:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 38 22
+
+   * - Item
+     - Release
+     - Measured (run 28)
+     - Target
+   * - Synthesized cells, buffers and ties aside (sign-off's size check)
+     - 1.1
+     - 77,879 (82,877 in all, SRAMs aside)
+     - at most 72,000 (about 48,000 planned)
+   * - Synthesized cells, buffers and ties aside (sign-off's size check)
+     - 1.2
+     - 80,885 (85,846 in all, SRAMs aside)
+     - at most 72,000 (about 48,000 planned)
+   * - Routed utilization of the core
+     - 1.2
+     - 54.15%, after the ECO's 1,707 cells net on release 1.1's die
+     - 52% +/- 2
+   * - ``core_clk`` pairwise skew at SS, with CRPR
+     - 1.2
+     - 82.8 ps, bank unit 5's SRAM clock pin late against its ``sum_q[56]``
+     - 80 ps
+
+The cell count comes from the RTL (*prach_combiner specification*, Die size),
+so closing it needs a smaller RTL and a new layout. Release 1.2's skew and
+utilization come from its ECO on release 1.1's frozen die and tree (see
+`Releases`_).
+
+Apart from size, sign-off passed in both modes in run 28: 28 checks for
+release 1.1 and 29 for release 1.2. In run 19, release 1.1's sign-off passed
+27 checks and had nothing to judge in 7 (antennas among them). Setup and hold
+are met at every corner in both modes, with 18.6 ps of setup at SS and 1.9 ps
+of hold at FF in release 1.1's functional mode (run 19) and 9.5 ps and 0.4 ps
+in release 1.2's (run 28). Release 1.1 meets the ``core_clk`` skew target,
+with three clock gates (that of the output stage and those of bank units 4
+and 5) driven from one tree level higher:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 48 30
 
    * - Item
-     - Measured (run 19)
+     - Measured (release 1.1, run 19)
      - Target
    * - ``core_clk`` skew at SS, pairs with CRPR
      - 74.5 ps, the SRAM clock pin of bank unit 5 late at 316.4 ps against
@@ -727,10 +760,10 @@ are now driven from one tree level higher:
      - 58.1 ps at SS and 47.1 ps at FF
      - 80 ps
 
-The latest ``core_clk`` arrival of the block lies in bank unit 4 at SS and at
-FF, and the earliest is a register of the output stage's FIFO. If your top
+The latest ``core_clk`` arrival of release 1.1 lies in bank unit 4 at SS and
+at FF, and the earliest is a register of the output stage's FIFO. If your top
 times the block flat, expect its ``core_clk`` sinks to spread by up to the
-figures above.
+figures above, and by up to release 1.2's 82.8 ps at SS.
 
 These were not measured or not checked on run 19's database:
 

@@ -223,6 +223,14 @@ RTL that the patches in ``eco/`` make from it, the database that the ECO
 builds on release 1.1's routed layout, and the views written from that.
 Hand-off carries release 1.2.
 
+Neither release is signed off. Both miss the size target, with 77,879 and
+80,885 synthesized cells against the 72,000 that sign-off allows (run 28, see
+`Die size`_). Release 1.2 also misses the routed utilization, 54.15% against
+52% +/- 2, and the pairwise ``core_clk`` skew at SS, 82.8 ps against 80 ps
+(run 28), because its ECO adds 1,707 cells net and new wires beside the clock
+tree on release 1.1's frozen die. Release 1.1 meets both (53.6% and 74.5 ps,
+run 19).
+
 The sine and cosine come from a quarter-wave table of 257 entries,
 Qt[j] = round(32767 sin(2 pi j / 1024)) for j = 0 to 256, rounded half away
 from zero (no entry lands on a half), and Qt[256] = 32767. With the quadrant
